@@ -1,0 +1,233 @@
+Subband convolver interface
+===========================
+
+This is what the chip sees of the subband convolver at its pins: the sample
+buses, the frame strobe, the register ring and the scan ports, with every
+packet, register and status bit. The arithmetic and the cycle timing inside
+the block are in the specification.
+
+Ports
+-----
+
+======================= ===== ====== ========== ===== ==========================================
+port                    dir   width  clock      edge  function
+======================= ===== ====== ========== ===== ==========================================
+``clk``                 in    1                 west  core clock, 888.9 ps
+``rst_n``               in    1      async      west  core reset, active low
+``ring_clk``            in    1                 west  ring clock, 10 ns
+``ring_rst_n``          in    1      async      west  ring reset, active low
+``in_valid``            in    1      clk        north input sample valid
+``in_i``, ``in_q``      in    12     clk        north input sample, signed
+``out_valid``           out   1      clk        south output sample valid
+``out_i``, ``out_q``    out   14     clk        south output sample, signed
+``frame_strobe``        in    1      clk        west  frame strobe, one cycle
+``ring_in_valid``       in    1      ring_clk   west  ring word valid
+``ring_in_data``        in    16     ring_clk   west  ring word
+``ring_out_valid``      out   1      ring_clk   west  forwarded word valid
+``ring_out_data``       out   16     ring_clk   west  forwarded word
+``scan_en``             in    1                 east  scan shift enable
+``scan_in``             in    9                 east  scan chain inputs
+``scan_out``            out   9                 east  scan chain outputs
+======================= ===== ====== ========== ===== ==========================================
+
+All ports are registered inside the block, except the clocks, the resets
+(which go to reset synchronizers) and the scan ports. Scan chains 0 to 7 are
+clocked by ``clk`` and chain 8 by ``ring_clk``. In functional use ``scan_en``
+is held low.
+
+Sample buses
+------------
+
+The input bus carries one sample a cycle and has no backpressure. A cycle with
+``in_valid`` low is taken as a zero sample. Samples are ignored during a core
+reset and until the first frame strobe after it.
+
+The output bus carries one sample a cycle once ``out_valid`` has risen. After
+a core reset ``out_valid`` is low and ``out_i`` and ``out_q`` are zero. The
+first strobe after the reset starts the stream, and ``out_valid`` rises 176
+cycles after that strobe (for ``OWN_TAPS`` = 4, 16 cycles more for each
+extra tap). It then stays high in every cycle, across page swaps, until the
+next core reset. Output sample ``y[j]`` is on the pins 63 cycles after input
+sample ``x[j]``, and the channel's bulk delay D adds ``16 D`` cycles to the
+response inside it.
+
+Frame strobe
+------------
+
+``frame_strobe`` is high for one cycle. The first strobe after a core reset
+sets the block phase, and the sample in the next cycle is the first of a
+block. Every later strobe must come a multiple of 16 cycles after it. Such a
+strobe commits an armed swap, and does nothing otherwise. A strobe off that
+grid is ignored and sets the strobe error bit, which the next page answer
+reports. The chip's timing block issues the strobe on firmware command, after
+firmware has read ``armed`` from every slice.
+
+Register ring
+-------------
+
+The ring is a daisy chain of the sixteen slices on ``ring_clk``. A slice
+forwards every word one cycle after it arrives, changed or not, or drops it.
+Words are 16 bits.
+
+Framing
+~~~~~~~
+
+A packet is one unbroken run of words with ``ring_in_valid`` high. Packets
+must be separated by at least one cycle with ``ring_in_valid`` low. The first
+word is the header:
+
+====== ==========================================================
+bits   field
+====== ==========================================================
+15     reply flag
+14     broadcast flag
+13:10  hop count
+9:8    opcode
+7:0    argument
+====== ==========================================================
+
+============= ====== ======= ===================================================
+packet        opcode words   argument and data
+============= ====== ======= ===================================================
+write         0      2       argument = register address; word 1 = data
+read          1      2       argument = register address; word 1 = any, replaced
+write tap     2      3       argument = {page[1:0], band[3:0], 00}; word 1 bits
+                             15:13 = tap index, bits 9:0 = I; word 2 bits 9:0 = Q
+swap          3      1       argument bit 7 = query flag, bits 1:0 = page
+============= ====== ======= ===================================================
+
+Bits not listed are ignored. Tap indices 0 to ``OWN_TAPS``-1 are the own
+taps, 6 is the lower neighbour tap (a) and 7 the upper neighbour tap (b).
+Other indices are refused.
+
+Addressing and forwarding
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A slice treats a packet by its header:
+
+- Reply flag set: forwarded unchanged and never decoded, whatever the hop
+  count.
+- Broadcast flag set: taken by every slice and forwarded unchanged. A read is
+  never broadcast: a broadcast read is forwarded unchanged and taken by none.
+- Hop count zero: taken by this slice. A write, tap write or swap is consumed
+  (not forwarded). A read is forwarded as its reply: the header with the reply
+  flag set, and word 1 replaced by the register's value.
+- Hop count above zero: forwarded with the count decreased by one.
+
+So a packet for slice ``s`` (counted from the ring's input) carries hop count
+``s``, and the reply of a read travels through the slices after it unchanged
+and leaves the last slice to firmware.
+
+A slice checks the length of every run that is not a reply against its
+opcode. A run of the wrong length is discarded: nothing in it is taken, even
+if it was addressed to this slice, and the sticky framing error bit is set.
+A write, tap write or swap takes effect in the cycle after its last word, once
+``ring_in_valid`` has fallen.
+
+Registers
+---------
+
+======== =========== ===== ==================================================
+address  register    type  contents
+======== =========== ===== ==================================================
+0x00     STATUS      RO    see below
+0x01     CLEAR       W     write 1 to a sticky bit position to clear it
+0x02     CONFIG      RO    bits 2:0 = ``OWN_TAPS``
+0x04+p   DELAY p     RW    bits 6:0 = bulk delay D of page p, bit 15 = valid
+                           (read only, set by a write, cleared by ring reset)
+======== =========== ===== ==================================================
+
+Other addresses read as zero and ignore writes. A delay write to a locked page
+is refused with the refused bit. Writes to read-only bits are ignored.
+
+STATUS bits:
+
+===== ================= ============ =================================================
+bits  name              after reset  meaning
+===== ================= ============ =================================================
+1:0   active_page       0            active page, from the last answer
+2     active_valid      0            a page is active, from the last answer
+3     armed             core's       the core holds an armed swap (synchronized)
+4     request           1            a request to the core is outstanding
+6:5   pending_page      0            page of the outstanding swap
+7     recovering        1            waiting for the answer to the query after reset
+11:8  locked            1111         page p locked (bit 8 + p)
+12    framing_error     0            sticky: a run of the wrong length was seen
+13    refused           0            sticky: a write or swap was refused
+14    strobe_error      0            sticky: the core saw a strobe off the grid
+15    core_reset        0            sticky: the core was reset
+===== ================= ============ =================================================
+
+The "after reset" column is the value in the first cycles after a ring reset
+ends: the ring side has raised its own query. Once the answer arrives,
+``request`` and ``recovering`` fall and ``locked`` shows only the active page.
+The core's sticky bits (14 and 15) arrive with each answer and are ORed into
+the status. The core sets its core reset bit on every core reset, so the
+first answer after one reports it.
+
+Swap sequence
+-------------
+
+Firmware swaps all sixteen slices from page 0 to page 1 like this:
+
+1. Write the taps of page 1 with tap write packets, and its delay with a
+   write to DELAY 1, on every slice (broadcast if they are the same).
+2. Send a swap packet for page 1 (broadcast or one a slice).
+3. Read STATUS from every slice until all show ``armed``.
+4. Have the timing block issue one frame strobe on the grid.
+5. Read STATUS until every slice shows ``active_page`` = 1 and ``request``
+   low. Page 0 is then free.
+
+The new page takes effect at a fixed block after the strobe, the same on
+every slice (see the specification, Pages and swaps). Page 1's taps and delay
+cannot be written between steps 2 and 5 because the page is locked.
+
+Outcomes where requests meet
+----------------------------
+
+==================================================== ==============================================================
+case                                                 outcome
+==================================================== ==============================================================
+tap or delay write to the active page                refused, sticky refused bit, nothing written
+tap or delay write to the pending page               refused, sticky refused bit
+tap or delay write to any page while recovering      refused (all four pages are locked)
+tap write to a free page during a swap               written; the core never reads a free page
+swap packet while ``request`` is high                refused, sticky refused bit
+swap packet while recovering                         refused, sticky refused bit
+swap naming the active page                          refused, sticky refused bit
+swap to a page whose delay is not valid              refused, sticky refused bit
+query while ``request`` is high                      refused, sticky refused bit
+strobe in the cycle the core arms                    the core must have been armed in an earlier cycle; such a
+                                                     strobe changes nothing (firmware strobes after reading armed)
+on-grid strobe while armed                           commits the swap; it completes whatever the request does
+off-grid strobe while armed                          ignored, strobe error; the swap stays armed
+strobe while a committed swap fills                  changes nothing
+request falls while armed (ring reset)               the swap is cancelled, ``armed`` falls
+request falls after the strobe (ring reset)          the swap completes, no acknowledge for it
+query after a ring reset during a committed swap     answered after the swap completes, with the new page
+core reset while idle, armed, filling or answering   active page dropped, ``armed`` and acknowledge low; a request
+                                                     high across the reset is answered "no active page" with the
+                                                     core reset bit and never applied
+ring reset in the middle of a packet                 nothing of it is taken; the words already forwarded reach the
+                                                     next slice as a short run, which it discards with a framing
+                                                     error
+ring reset ends in the middle of a run               the rest of the run is neither taken nor forwarded
+first ring cycle after a ring reset                  the slice raises its own query; every word is ignored until
+                                                     ``ring_in_valid`` has been low
+swap packet in the first ring cycles after reset     refused (recovering), sticky refused bit
+first clk cycle after a core reset                   a strobe there is the first strobe; samples before it are
+                                                     ignored
+two packets without an idle cycle between            one run of the wrong length, discarded with a framing error
+STATUS read while ``armed`` changes                  the value synchronized when the reply's data word passes
+tap SRAM write and read on one address               cannot happen: writes go to unlocked pages, reads to the active
+                                                     one
+==================================================== ==============================================================
+
+Resets
+------
+
+``rst_n`` and ``ring_rst_n`` are asynchronous and active low. Each domain
+leaves reset on the second rising edge of its own clock after the pin rises,
+and takes transfers from the next cycle. No port of a domain accepts a
+transfer while that domain is in reset. The effects of each reset alone are
+given in the specification (Resets alone).

@@ -1,0 +1,496 @@
+Subband convolver specification
+===============================
+
+The subband convolver applies a programmed multipath channel to one complex
+sample stream. It takes one sample per core cycle (12-bit I and Q) from the
+receive path, splits it into 16 critically sampled subbands, delays every
+band by D subband samples, filters each band with a short complex FIR that
+also takes one leakage tap from each neighbouring band, and rebuilds one
+14-bit complex sample per cycle for the combiner. The emulator die holds
+sixteen copies of this macro, one per link, so every figure below must come
+out the same on every copy.
+
+This document fixes the arithmetic, the cycle timing of every unit, the page
+swap and the resets. The ports, ring packets and registers are given in the
+interface specification. The reference model (``model/subband_model.py``)
+implements the arithmetic and the swap rules of this document bit for bit.
+
+Number formats
+--------------
+
+All samples and coefficients are two's complement integers. A complex value
+is a pair of integers of the same width (I, Q). Two operators fix every
+rounding point:
+
+``rnd(v, s)``
+   Divides ``v`` by ``2**s`` and rounds half to even. With ``q = floor(v / 2**s)``
+   and ``r = v - q * 2**s``, the result is ``q + 1`` if ``r > 2**(s-1)``, ``q``
+   if ``r < 2**(s-1)``, and ``q + (q mod 2)`` if ``r == 2**(s-1)``. For
+   ``s = 0`` it returns ``v``.
+
+``sat(v, w)``
+   Clamps ``v`` to the range of a signed ``w``-bit word,
+   ``[-2**(w-1), 2**(w-1) - 1]``.
+
+Every rounded result below is ``sat(rnd(v, s), w)``, written ``R_w,s(v)``, with
+``v`` computed exactly (no intermediate truncation). Complex results are
+rounded and saturated per component. A complex product ``(a + jb)(c + jd)`` is
+``(ac - bd) + j(ad + bc)``, computed exactly before rounding.
+
+Example: ``R_14,1(8191 + 8192) = 8192`` rounds 16383 / 2 = 8191.5 to the even
+8192 and then saturates it to 8191.
+
+Word widths
+-----------
+
+=========================== ======= ===================================
+signal                      bits    meaning
+=========================== ======= ===================================
+x (input sample)            12      ``in_i``, ``in_q``
+h (prototype coefficient)   12      48 taps, symmetric
+u (analysis branch output)  14
+X (subband sample)          14      forward FFT output, delay line data
+c (tap, I and Q)            10      scale 1/256, so 256 is a gain of 1
+Y (FIR output)              14
+w (inverse FFT output)      15
+y (output sample)           14      ``out_i``, ``out_q``
+twiddle (I and Q)           14      scale 1/4096
+=========================== ======= ===================================
+
+Prototype filter
+----------------
+
+The prototype is a 48-tap linear-phase low-pass, a Kaiser-windowed sinc with
+its -6 dB point at the band edge (1/32 of the sample rate) and a window
+parameter of 5.0. The coefficients are scaled so that the largest is 2047 and
+then rounded to integers. ``model/design_prototype.py`` designs them and
+generates ``model/prototype.txt`` and the ROM ``rtl/prototype_rom.sv``.
+
+===== =====================================================================
+index coefficients h[i]
+===== =====================================================================
+0-15  -16 -26 -36 -46 -52 -51 -41 -18 22 82 164 270 399 550 721 906
+16-31 1099 1293 1481 1653 1803 1922 2004 2047 2047 2004 1922 1803 1653 1481 1293 1099
+32-47 906 721 550 399 270 164 82 22 -18 -41 -51 -52 -46 -36 -26 -16
+===== =====================================================================
+
+The coefficients sum to 32,260, and every polyphase branch
+(``h[b] + h[b+16] + h[b+32]``) sums to between 1,988 and 2,051, close to
+2**11. The response is 5.9 dB down at the band edge and 41.7 dB down at the
+centre of the next band.
+
+Because the prototype is symmetric (``h[i] = h[47 - i]``), the ROM is read
+with a branch index ``b`` and returns ``h[b]``, ``h[b+16]`` and ``h[b+32]``.
+Both banks use the same table.
+
+Sample timing
+-------------
+
+Samples are numbered from the first frame strobe after a core reset. The
+sample on the input pins in the cycle after that strobe is ``x[0]``, and the
+sample in each following cycle has the next index, whether ``in_valid`` is
+high or not. A cycle with ``in_valid`` low carries ``x[t] = 0``. Block ``n``
+holds ``x[16n]`` to ``x[16n+15]``, and ``x[16n+p]`` belongs to branch ``p``.
+The model takes ``x[t] = 0`` for ``t < 0``.
+
+Analysis bank
+-------------
+
+Analysis filter
+~~~~~~~~~~~~~~~
+
+For every sample the analysis filter forms the branch value
+
+``u_p[n] = R_14,10( h[15-p] x[16n+p] + h[31-p] x[16n+p-16] + h[47-p] x[16n+p-32] )``
+
+for I and Q alike. By the symmetry of ``h`` these coefficients are the ROM's
+``h[p+32]``, ``h[p+16]`` and ``h[p]`` for branch ``p``. This is the usual
+polyphase form of ``sum_i h[i] x[16n+15-i]``: the newest sample of block ``n``
+meets ``h[0]``.
+
+A slowly varying input gives ``u`` of about ``2x``, one bit of headroom
+below full scale.
+
+Forward FFT
+~~~~~~~~~~~
+
+The forward FFT computes ``X_k[n] = (1/16) sum_p u_p[n] W**(pk)`` with
+``W = exp(-j 2 pi / 16)``, k = 0 to 15, as a radix-2**2 decimation-in-frequency
+transform. With ``k = k1 + 2 k2 + 4 k3a + 8 k3b`` (each a bit) the stages are,
+for one block:
+
+1. ``F1(k1, p) = R_14,1( u[p] + (-1)**k1 u[p+8] )``, p = 0 to 7
+2. ``F2(k1, k2, p) = R_14,1( F1(k1, p) + (-j)**k1 (-1)**k2 F1(k1, p+4) )``, p = 0 to 3
+3. ``G(k1, k2, p) = R_14,12( F2(k1, k2, p) * T(p (k1 + 2 k2)) )``, p = 0 to 3
+4. ``F3(k1, k2, k3a, m) = R_14,1( G(k1, k2, m) + (-1)**k3a G(k1, k2, m+2) )``, m = 0, 1
+5. ``X[k] = R_14,1( F3(k1, k2, k3a, 0) + (-j)**k3a (-1)**k3b F3(k1, k2, k3a, 1) )``
+
+Multiplication by ``-j`` or ``-1`` is exact and happens inside the sum, before
+rounding. The twiddle ``T(e)`` is the complex pair
+``(round(4096 cos(2 pi e / 16)), -round(4096 sin(2 pi e / 16)))``, so
+``T(0) = (4096, 0)`` and ``T(1) = (3784, -1567)``. Exponents 0 to 9 occur.
+
+The bank's output for a block is the 16 values ``X_k[n]``. They leave in
+bit-reversed order: slot ``s`` of a block carries band ``k = bitrev4(s)``,
+giving the band order 0, 8, 4, 12, 2, 10, 6, 14, 1, 9, 5, 13, 3, 11, 7, 15.
+This slot order is kept through the delay line and the FIR into the inverse
+FFT. Every unit learns the slot of each sample from the sequencer.
+
+Delay line
+----------
+
+The delay line delays every band by the active delay D (0 to 127) blocks:
+``Z_k[n] = X_k[n - D]``. Blocks written before the delay line's first valid
+block read as zero, which gives the flush rule
+
+``Z_k[n] = X_k[n - D]`` if ``n - D >= 2``, otherwise ``Z_k[n] = 0``.
+
+Blocks 0 and 1 are never read as data, because the analysis line still held
+samples from before the strobe when they were formed.
+
+Storage
+~~~~~~~
+
+The bands of slots ``2k`` and ``2k+1`` share one 64-bit word (pair ``k``, k = 0
+to 7), with slot ``2k`` in bits 27:0 and slot ``2k+1`` in bits 55:28, each as
+``{Q, I}`` with I in the low 14 bits. Bits 63:56 are written as zero. Pair
+``k`` lives in bank ``k mod 4`` (one ``fakeram_256x64`` each) at address
+``{k / 4, n mod 128}``, so every bank holds two pairs of 128 blocks.
+
+In every block each pair is written once and read once at delay D. While a
+swap fills the shadow history, each pair is also read a second time at the
+incoming delay D'. A bank is then busy in 6 of 16 cycles.
+
+The write of pair ``k`` happens in the cycle after slot ``2k+1`` arrives, the
+read at D in the cycle after that, and the shadow read one cycle later again.
+With D = 0 the read returns the word written the cycle before.
+
+Subband FIR
+-----------
+
+Each band runs a complex FIR of ``OWN_TAPS`` (T) own taps on lags 0 to T-1
+and one leakage tap from each neighbouring band at lag 1:
+
+``Y_k[n] = R_14,8( sum_l c_k,l Z_k[n-l] + a_k Z_(k-1)[n-1] + b_k Z_(k+1)[n-1] )``
+
+with l = 0 to T-1. Band indices wrap, so band 0's lower neighbour is band 15
+and band 15's upper neighbour is band 0. ``c_k,l``, ``a_k`` and ``b_k`` are
+the taps of band k in the active page, 10-bit I and Q each, with 256
+standing for a gain of 1. All products and the sum are exact, and only the
+final sum is rounded.
+
+With identity taps (``c_k,0 = 256``, all others 0) the FIR passes
+``Y = Z``. With no active page every tap reads as zero and ``Y = 0``.
+
+History
+~~~~~~~
+
+Own lags are T-1 blocks of history a band. Neighbours come from the lag-1
+history of the other band by band index. In slot order, band ``k`` and its
+neighbour ``k +- 1`` are 1 to 31 cycles apart (16 plus the difference of their
+slots). Band 0 reads band 15 of the previous block, which arrived in the
+cycle just before it, so this value must reach the FIR's multiplier without
+an extra write stage.
+
+A second (shadow) history of the same size is filled during a swap from the
+delay line's second read, at the incoming delay D'. When the swap takes
+effect the shadow history becomes the active one.
+
+Synthesis bank
+--------------
+
+Inverse FFT
+~~~~~~~~~~~
+
+The inverse FFT computes ``w_q[n] = (1/4) sum_k Y_k[n] W**(-qk)``, q = 0 to 15,
+as a radix-2**2 decimation-in-time transform with bit-reversed input and
+natural-order output. With ``k = 8 k1 + 4 k2 + k3``, ``k3 = k3a + 2 k3b`` and
+``q = n1 + 2 n2 + 4 n3a + 8 n3b`` (each a bit) the stages are, for one block:
+
+1. ``A(n1, k2, k3) = Y[4 k2 + k3] + (-1)**n1 Y[8 + 4 k2 + k3]``, exact in 15 bits
+2. ``B(n1, n2, k3) = sat(A(n1, 0, k3) + (+j)**n1 (-1)**n2 A(n1, 1, k3), 15)``
+3. ``G(n1, n2, k3) = R_15,12( B(n1, n2, k3) * conj(T((n1 + 2 n2) k3)) )``
+4. ``C(n1, n2, n3a, k3a) = R_15,1( G(n1, n2, k3a) + (-1)**n3a G(n1, n2, k3a + 2) )``
+5. ``w[q] = R_15,1( C(n1, n2, n3a, 0) + (+j)**n3a (-1)**n3b C(n1, n2, n3a, 1) )``
+
+``conj(T(e))`` uses the same table as the forward FFT with the sign of the Q
+part turned, and exponents 0 to 9 occur. The first stage pairs adjacent slots
+(bands ``k`` and ``k + 8``), since slot ``s`` carries band ``bitrev4(s)``.
+Output slot ``q`` carries ``w_q``.
+
+Synthesis filter
+~~~~~~~~~~~~~~~~
+
+``y[16n+q] = R_14,9( h[q] w_q[n] + h[q+16] w_q[n-1] + h[q+32] w_q[n-2] )``
+
+for I and Q alike, with the ROM read at branch ``q``. In the stream of
+inverse FFT outputs these are positions 0, 16 and 32 of a 33-word line.
+
+Gain
+~~~~
+
+With identity taps a slowly varying input comes out as about ``2x``: one bit
+more than the input word, and one bit of headroom for channel gain in the
+14-bit output. Wider channels saturate.
+
+Cycle timing
+------------
+
+The datapath moves one sample a cycle and never stalls. Time is counted in
+stream cycles: stream cycle 0 is the cycle in which ``x[0]`` leaves the
+sample input register, one cycle after it was on the pins. Every unit
+registers its output. The table gives the stream cycle in which each unit's
+input carries slot 0 (or branch 0) of block ``n``, and the unit's register
+count on the sample path.
+
+==================== ============================ ===================== ==========
+unit                 input of block n, slot 0     latency (cycles)      registers
+==================== ============================ ===================== ==========
+sample_input         16n - 1 (pins)               1                     1
+analysis_filter      16n                          4                     4
+fft16_forward        16n + 4                      15 + 7                7
+delay_line           16n + 26                     4 (output of block n) 4
+subband_fir          16n + 30                     5                     5
+fft16_inverse        16n + 35                     15 + 7                7
+synthesis_filter     16n + 57                     4                     4
+output_stage         16n + 61                     1                     1
+output pins          16n + 62
+==================== ============================ ===================== ==========
+
+Slot ``s`` of a block follows slot 0 by ``s`` cycles at every unit. The
+15-cycle terms of the two FFTs are the collection of a block: the forward
+FFT's first output needs the sixteenth input, and the inverse FFT's first
+output needs all sixteen bands. The delay line's output in block ``n`` is
+``Z[n]``, already delayed by D blocks, so the stream timing after it does not
+depend on D.
+
+The delay line's shadow output (block ``n`` at the incoming delay D') follows
+its main output by one cycle, at ``16n + 31`` for slot 0.
+
+The sequencer sends every unit its own registered copy of the slot or branch
+index, aligned with that unit's input. No counter wire is shared between
+units.
+
+Latency
+-------
+
+Output sample ``y[j]`` is on the output pins ``62 + 1 = 63`` cycles after
+``x[j]`` was on the input pins, for every ``j``. Of these, 30 cycles are the
+two 15-cycle collections, which a block transform on a serial stream cannot
+avoid, and P = 33 are registers.
+
+The bank delay B is the delay of the register-free streaming bank (every
+pipeline register removed) from an input sample to the centre of its
+response through both banks with identity taps. The analysis and synthesis
+prototypes add 23.5 samples of group delay each, the analysis block ends 15
+samples after its first sample, and the two collections add 30 cycles:
+``B = 47 - 15 + 30 = 62`` cycles. The model computes B from an impulse through
+the register-free bank.
+
+The latency of the block is
+
+``L = B + 16 D + P = 62 + 16 D + 33`` cycles,
+
+from the input pins to the output pins. It is 95 cycles at D = 0 and 2,127
+cycles at D = 127. The plan allows P up to 40. P is fixed here at RTL freeze
+and is checked by the testbench on the RTL and on the routed netlist.
+
+Register stages in P:
+
+======================================= ======
+unit                                    stages
+======================================= ======
+input and output port registers         2
+analysis filter                         4
+forward FFT                             7
+delay line                              4
+subband FIR                             5
+inverse FFT                             7
+synthesis filter                        4
+total                                   33
+======================================= ======
+
+Start-up and flush
+------------------
+
+After a core reset the sample input register passes zeros, ``out_valid`` is
+low and the outputs are zero. The first frame strobe after the reset sets the
+block phase: the sample on the pins in the next cycle is ``x[0]``, branch 0 of
+block 0. From then on the sequencer counts branches and blocks without a
+break until the next core reset.
+
+Every datapath register may hold anything after power-up. The flush rule of
+the delay line, the FIR history and the bank lines clear that out: the FIR
+outputs ``Y[n]`` are exact from block ``T+1`` on (its history then holds only
+blocks 2 and later), and the synthesis line from output block ``T+3`` on.
+``out_valid`` therefore rises with ``y[16(T+3)]`` (``y[112]`` for T = 4, on the
+pins at stream cycle 174) and stays high in every cycle until the next core
+reset. From that sample on every output equals the model, whose state before
+``x[0]`` is zero. While ``out_valid`` is low, ``out_i`` and ``out_q`` are zero.
+
+Later strobes must come a multiple of 16 cycles after the first one, which
+keeps all sixteen slices on one block phase even after a slice is reset
+alone. A strobe off that grid is ignored and sets the sticky strobe error bit
+(reported with the next page answer). A strobe in the cycle before ``x[16m]``
+marks block ``m``.
+
+Pages and swaps
+---------------
+
+Four pages of taps (16 bands each) are held in the tap SRAMs, and a bulk
+delay D for each page is held in a ring register with a valid bit. A page is
+applied as a whole: its taps and its D switch together. The ring side writes
+taps and delays only to free pages. Firmware loads a free page over the
+ring and then swaps to it.
+
+A swap is a four-phase request and acknowledge handshake between the ring
+side (``ring_clk``) and the core (``clk``):
+
+1. The ring side accepts a swap packet, locks the target page, and raises
+   ``request`` with the next page and its delay, both held stable while
+   ``request`` is high. The core synchronizes ``request`` (two flops), takes
+   the page and delay when it sees ``request`` high for a new handshake, and
+   sets ``armed``.
+2. ``armed`` is synchronized into the ring domain and can be read in the
+   status register at any time. Firmware reads ``armed`` from all sixteen
+   slices and then has the timing block issue a frame strobe to all of them.
+3. An on-grid strobe that finds the core armed commits the swap. If the
+   strobe marks block ``m``, the delay line reads every pair a second time at
+   the incoming delay D' during blocks ``m`` to ``m+T-2`` and fills the
+   shadow history. Block ``N = m + T - 1`` is the first block with the new
+   taps, the new D and the shadow history, all switched together at band 0.
+   So the FIR outputs ``Y[n]`` use the old page for ``n < N`` and the new one
+   for ``n >= N``, and the model switches at the same block. The output
+   changes over as the synthesis filter's window passes block ``N``. A
+   committed swap always completes. The strobe marks the same block on every slice, so
+   all sixteen switch together.
+4. When the swap has taken effect the core loads its answer register (active
+   page, active valid, sticky strobe error and core reset bits), clears its
+   own sticky bits and raises ``acknowledge``. The answer register is held
+   while ``acknowledge`` is high and is never reset. The ring side takes the
+   answer, drops ``request``, and the core drops ``acknowledge``.
+
+``armed`` stays high from arming until the swap takes effect or is cancelled.
+A strobe that finds the core not armed changes nothing.
+
+A swap packet with the query flag raises ``request`` the same way, but the
+core only answers it with its current state and changes nothing.
+
+Rules at the edges of the handshake:
+
+- A request that falls while the core is armed and before a strobe (ring
+  reset) cancels the swap. A request that falls after the strobe has
+  committed the swap cancels nothing. The core then completes the swap
+  without raising ``acknowledge`` for the lost request.
+- The core takes a new request only once it is idle and has seen ``request``
+  low since its last answer. A query that the ring side sends after a ring
+  reset while a committed swap is running is therefore answered once the swap
+  is complete, with the new page.
+- A request that was high across a core reset is never applied. After the
+  reset the core answers it with "no active page" and the core reset bit.
+
+Page lock
+~~~~~~~~~
+
+The ring side keeps its own view of the core: the active page (from the last
+answer) and the pending page of an outstanding swap. A page is locked while it
+is the active page or the pending one. After a ring reset all four pages are
+locked until the answer to the ring side's own query. After a core reset the
+ring side's view stays as it was, and therefore conservative, until the next
+answer.
+
+A tap or delay write to a locked page is refused, with the sticky refused
+bit. A swap packet is refused (sticky refused bit, nothing changes) when a
+request is already high, before the answer to the ring side's own query
+after a ring reset, when it names the active page, or when the named page's
+delay is not valid. A ring reset clears all four delay valid bits, and a
+delay write sets the page's bit. So a slice that was reset alone cannot swap
+to a page whose delay it has lost, and the firmware sees that ``armed`` stays
+low on that slice.
+
+Tap store
+~~~~~~~~~
+
+Three ``fakeregfile_64x64`` macros hold the taps, one 64-bit word each for
+every page and band at address ``{page, band}``. Each tap is 20 bits, I in bits
+9:0 and Q in bits 19:10 of its field.
+
+====== ===================== ===================== =====================
+SRAM   bits 19:0             bits 39:20            bits 59:40
+====== ===================== ===================== =====================
+word 0 own tap 0             own tap 1
+word 1 own tap 2             own tap 3
+word 2 lower neighbour (a)   upper neighbour (b)   own tap 4 (T = 5)
+====== ===================== ===================== =====================
+
+The write port is on ``ring_clk`` and writes one tap at a time with the
+macro's bit mask. The read port is on ``clk`` and reads one band a cycle while
+a page is active, never while none is (read enable low, taps read as zero).
+The core reads only the active page, and the ring side writes only unlocked
+pages, so a write and a read never meet on one address.
+
+Resets alone
+------------
+
+Both resets are asynchronous active-low inputs, each synchronized inside its
+own domain by a two-flop reset synchronizer. A domain is in reset from the
+assertion of its reset pin until the second rising edge of its clock after the
+release. Registers of the control logic take a synchronous reset from the
+synchronizer. Datapath registers have none.
+
+Core reset alone (``rst_n``):
+  The core drops its active page (taps read as zero, tap read enable low),
+  drops ``armed`` and ``acknowledge``, sets its sticky core reset bit, and
+  holds the output at zero with ``out_valid`` low until the next strobe and
+  flush. ``in_valid``, the samples and the strobe are ignored while in
+  reset. A strobe in the first cycle after the reset ends is taken as the
+  first strobe. A request that was high across the reset is answered with
+  "no active page" and never applied.
+
+Ring reset alone (``ring_rst_n``):
+  The ring registers return to their reset values: all delay valid bits
+  clear, the sticky bits clear, ``request`` low. The ring takes and forwards
+  nothing while in reset. The core keeps its active page and delay. An armed
+  swap whose request falls before the strobe is cancelled, and a committed
+  one completes. On leaving reset the ring side ignores its input until it
+  has seen ``ring_in_valid`` low, locks all four pages, and sends a query by
+  itself. The answer unlocks the free pages.
+
+Clock domains and crossings
+---------------------------
+
+``clk`` (888.9 ps) runs the datapath, the sequencer, the page control, the
+delay SRAMs and the tap SRAM read port. ``ring_clk`` (10 ns) runs the ring
+interface and the tap SRAM write port. They are asynchronous. Only these
+signals cross:
+
+======================= ================ =================================
+signal                  direction        scheme
+======================= ================ =================================
+``rst_n``               pin to clk       reset synchronizer
+``ring_rst_n``          pin to ring_clk  reset synchronizer
+request                 ring to core     two-flop synchronizer
+query, next page, D'    ring to core     held while request is high
+acknowledge, armed      core to ring     two-flop synchronizer
+answer register         core to ring     held while acknowledge is high
+tap SRAM                ring to core     page lock and read enable
+======================= ================ =================================
+
+The timing constraints bound every crossing path to one ``ring_clk`` period
+with a maximum delay and no hold check.
+
+Scan and clock gating
+---------------------
+
+Every flop except the two of each reset synchronizer is a scan flop. Chains 0
+to 7 run on ``clk`` and chain 8 on ``ring_clk``, stitched by placement from
+north to south. ``scan_en`` drives the test enable of every clock gate, so
+shift reaches every register. The scan ports are declared in the RTL with the
+outputs tied low until stitching.
+
+Register groups with a load enable are clock gated by an integrated clock
+gate of at least four registers: the delay line's pair and write data, the
+FIR's shadow history and any history kept as a register file, the page and
+configuration registers, and the ring staging registers. A gated register
+with a synchronous reset takes the reset into its gate enable (enable = load
+or reset), so that the reset acts when no load is decoded.

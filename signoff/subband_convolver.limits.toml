@@ -1,0 +1,79 @@
+# Festoon-SBC subband convolver: the specification's sign-off limits
+kind = "block"
+kit = "asap7"
+
+# ceiling at twice the planned 51,000 standard cells
+cells = 102000
+
+[limits]
+ir_drop_pct = 3
+
+# M8 and M9 carry the chip's grid over the macro
+[routing]
+top_layer = "M7"
+top_supply_layer = "M7"
+
+# SRAM power for the drop analysis
+[power]
+macro_mw.fakeram_256x64 = 2.0
+macro_mw.fakeregfile_64x64 = 1.2
+
+# core clock, functional
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 0.889
+uncertainty_ns = [0.008, 0.027]
+
+# ring clock, functional, asynchronous to clk
+[[timing.clock]]
+name = "ring_clk"
+modes = ["func"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.300]
+
+# scan shift at 100 MHz on every clock
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.300]
+
+# sample input bus
+[[timing.port]]
+name = "in_*"
+modes = ["func"]
+input_ns = [0.0, 0.400]
+
+# frame strobe from the chip's timing block
+[[timing.port]]
+name = "frame_strobe"
+modes = ["func"]
+input_ns = [0.0, 0.490]
+
+# sample output bus
+[[timing.port]]
+name = "out_*"
+modes = ["func"]
+output_ns = [0.0, 0.355]
+
+# register ring
+[[timing.port]]
+name = "ring_in_*"
+modes = ["func"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "ring_out_*"
+modes = ["func"]
+output_ns = [0.0, 4.0]
+
+# one output sample every core cycle, across a page swap
+[[goal]]
+figure = "bench_output_samples_per_cycle"
+min = 1.0
+
+# register stages beyond the bank delay and the programmed delay
+[[goal]]
+figure = "bench_pipeline_stages"
+max = 40
