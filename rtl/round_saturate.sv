@@ -27,7 +27,7 @@ module round_saturate #(
       // above half, or exactly half with an odd quotient
       assign quotient = value[IN_WIDTH-1:SHIFT];
       assign remainder = value[SHIFT-1:0];
-      assign round_up = (remainder > HALF) | ((remainder == HALF) & quotient[0]);
+      assign round_up = remainder[SHIFT-1] & ((remainder != HALF) | quotient[0]);
       assign rounded = QUOTIENT_WIDTH'(quotient) + QUOTIENT_WIDTH'(round_up);
     end
   endgenerate

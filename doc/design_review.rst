@@ -1,0 +1,150 @@
+Design review
+=============
+
+The plan of the subband convolver was reviewed before any design work by
+reviewers who had only the requirements and the plan. They worked concrete
+cases through it and reported the faults they could show. A second reading of
+the plan later found three more cases in the ring and page handling (DR-14 to
+DR-16). The table keeps each finding with the fix now in the specification
+and the test or run that covers it. Bench runs are named by their ``+test``
+argument.
+
+Area, macro fit, pin counts per edge, port timing, the SRAM read paths, the
+clock tree, the power grid and flop fanout were recomputed in the first round
+and held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+   * - DR-1
+     - serious
+     - Reorder buffers after both FFTs add at least 9 cycles each, so P
+       passes 40, and the inverse FFT's 15-cycle collection was in no term.
+     - Bit-reversed slot order from the forward FFT through delay line and
+       FIR into a decimation-in-time inverse FFT, no reorder buffer. The
+       bank delay B is the register-free latency with both collections.
+       P = 33.
+     - ``latency`` (D = 0 and 127 against B + 16 D + P), ``workload``
+       (``FIGURE pipeline_stages``), gate-level runs of the same bench.
+   * - DR-2
+     - serious
+     - A swap from D = 10 to D = 20 gives ``x[n-11]`` where ``x[n-21]`` is due,
+       and mixes delays for ``OWN_TAPS``-1 blocks.
+     - Shadow history filled by a second SRAM read at the incoming D for
+       ``OWN_TAPS``-1 blocks; taps, D and history switch together at band 0.
+     - ``workload`` (D up and down), ``swap_extremes`` (D = 0 to 127 and
+       back), every sample against the model.
+   * - DR-3
+     - serious
+     - The swap request reaches the sixteen slices over 150 ns or more; a
+       strobe inside that span applies the page on some slices a frame early.
+     - ``armed`` is synchronized to the ring side and readable at any time;
+       firmware strobes after every slice reports it.
+     - ``armed`` (a strobe before arming applies nothing; the swap point is
+       block m + ``OWN_TAPS`` - 1).
+   * - DR-4
+     - serious
+     - A core reset or a sticky bit changing while ``acknowledge`` is high
+       changes the answer the ring side samples.
+     - Answer register loaded before ``acknowledge`` rises, held while it is
+       high, never reset.
+     - ``core_reset`` (reset in each handshake phase, status read back);
+       crossings check lists the answer as qualified data.
+   * - DR-5
+     - serious
+     - A core reset right after a swap ends in one of three states,
+       depending on whether the ring side caught a short ``acknowledge``.
+     - A request high across a core reset is never applied; the core answers
+       it with "no active page" and the core reset bit.
+     - ``core_reset``.
+   * - DR-6
+     - serious
+     - A ring reset after word 1 of a packet lets the next slice join two
+       packets and stay out of frame.
+     - A packet is one unbroken run; wrong-length runs are discarded with a
+       framing error; a slice leaving reset ignores input until
+       ``ring_in_valid`` is low.
+     - ``ring_reset`` (cut run, reset in mid-packet, leaving reset in
+       mid-run).
+   * - DR-7
+     - serious
+     - Gated control registers with a synchronous reset get no clock edge in
+       reset, so a live page can look free after reset.
+     - Gate enable = load or reset on every gated register with a
+       synchronous reset.
+     - ``reset_values`` (status and lock right after each reset); gate-level
+       runs from random and all-ones states.
+   * - DR-8
+     - minor
+     - A 48-word analysis line carries 360 unused flops or 15 uncounted
+       cycles.
+     - Analysis and synthesis lines of 33 words.
+     - Specification (line length); synthesis flop count in the run records.
+   * - DR-9
+     - minor
+     - Band 0's lower neighbour is one cycle old; an extra history write stage
+       gives it lag 2 unseen.
+     - Neighbours read from the lag-1 history by band index, without an
+       extra write stage in the one-cycle case.
+     - ``band_edges`` (energy only in band 0, only in band 15, leakage taps).
+   * - DR-10
+     - minor
+     - With no active page the core still reads tap page 0 while firmware
+       writes it.
+     - Tap SRAM read enable low while no page is active.
+     - ``no_page`` (writes to page 0 with no page active, output zero).
+   * - DR-11
+     - minor
+     - A swap packet just after a ring reset meets the ring side's own query
+       on the single request line.
+     - Refused with the sticky refused bit while the ring side recovers.
+     - ``ring_reset`` (swap in the first ring cycles after reset).
+   * - DR-12
+     - minor
+     - The outline was sized once, and only the core at 5:1, while
+       ``OWN_TAPS`` moves utilization by about 1.4 points.
+     - Die exactly 5:1, core derived inside it at 54% from the scan netlist
+       frozen at RTL freeze.
+     - Floorplan check in CI (aspect ratio, starting utilization).
+   * - DR-13
+     - minor
+     - The clock pin at mid-height on the west edge lands on the tap SRAM
+       stack, whose obstruction covers M1 to M4.
+     - West-edge pins placed outside the stack's span.
+     - Floorplan check in CI (pin sides, no pin beside a macro's span).
+   * - DR-14
+     - serious
+     - A ring reset alone clears the per-page delays but the taps survive in
+       the SRAM. A later swap to the preloaded page then applies the reset
+       delay on one slice and the programmed one on the others, with no
+       error shown.
+     - A valid bit for each page's delay, cleared by ring reset and set by a
+       delay write; a swap to a page without it is refused with the refused
+       bit, so that slice never reports ``armed``.
+     - ``ring_reset`` (swap to a preloaded page after a ring reset, then
+       after rewriting the delay).
+   * - DR-15
+     - serious
+     - A ring reset during the shadow fill drops the request, and the plan
+       cancels an armed swap whose request falls, so one slice keeps the old
+       page while fifteen switch.
+     - The strobe commits an armed swap; a later fall of the request cancels
+       nothing. The ring side's query after the reset is answered once the
+       swap is complete.
+     - ``ring_reset`` (ring reset in each fill block, swap point and query
+       answer checked).
+   * - DR-16
+     - serious
+     - A read reply has no defined way past the downstream slices: with hop
+       count zero the next slice takes it too, so firmware reads only the
+       last slice's status.
+     - A reply flag in the header; every slice forwards flagged packets
+       unchanged and never decodes them.
+     - ``ring_protocol`` (reply-flagged packet forwarded unchanged), and the
+       three-slice ring chain test.
