@@ -37,8 +37,8 @@ Every rounded result below is ``sat(rnd(v, s), w)``, written ``R_w,s(v)``, with
 rounded and saturated per component. A complex product ``(a + jb)(c + jd)`` is
 ``(ac - bd) + j(ad + bc)``, computed exactly before rounding.
 
-Example: ``R_14,1(8191 + 8192) = 8192`` rounds 16383 / 2 = 8191.5 to the even
-8192 and then saturates it to 8191.
+Example: ``R_14,1(8191 + 8192) = 8191``. The quotient 16383 / 2 = 8191.5
+rounds to the even 8192, which saturates to 8191.
 
 Word widths
 -----------
@@ -110,6 +110,14 @@ meets ``h[0]``.
 
 A slowly varying input gives ``u`` of about ``2x``, one bit of headroom
 below full scale.
+
+The analysis filter and the forward FFT never saturate. With 12-bit inputs
+``|u| <= 4174`` (twice the largest branch sum of coefficient magnitudes,
+2087), the butterflies keep that bound, and the twiddle multiply raises it by
+at most the square root of 2, to 5,904. Every value stays below 8,191, so the
+RTL implements these rounding points without the clamp, and the model's
+``sat`` has no effect there. Only the FIR, the inverse FFT and the synthesis
+filter can saturate.
 
 Forward FFT
 ~~~~~~~~~~~
@@ -327,6 +335,9 @@ blocks 2 and later), and the synthesis line from output block ``T+3`` on.
 pins at stream cycle 174) and stays high in every cycle until the next core
 reset. From that sample on every output equals the model, whose state before
 ``x[0]`` is zero. While ``out_valid`` is low, ``out_i`` and ``out_q`` are zero.
+
+The first strobe is on the grid by definition. If the core is armed when it
+arrives, it also commits the swap, with block 0 as the marked block.
 
 Later strobes must come a multiple of 16 cycles after the first one, which
 keeps all sixteen slices on one block phase even after a slice is reset

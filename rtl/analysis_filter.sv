@@ -77,7 +77,8 @@ module analysis_filter (
   round_saturate #(
     .IN_WIDTH(SUM_WIDTH),
     .SHIFT(10),
-    .OUT_WIDTH(14)
+    .OUT_WIDTH(14),
+    .SATURATE(1'b0)
   ) round_i (
     .value(sum_i),
     .result(rounded_i)
@@ -86,7 +87,8 @@ module analysis_filter (
   round_saturate #(
     .IN_WIDTH(SUM_WIDTH),
     .SHIFT(10),
-    .OUT_WIDTH(14)
+    .OUT_WIDTH(14),
+    .SATURATE(1'b0)
   ) round_q (
     .value(sum_q),
     .result(rounded_q)

@@ -45,10 +45,10 @@ module fft16_forward (
   assign difference_1_i = 15'(feedback_1_i[7]) - 15'(in_i);
   assign difference_1_q = 15'(feedback_1_q[7]) - 15'(in_q);
 
-  round_saturate #(.IN_WIDTH(15), .SHIFT(1), .OUT_WIDTH(14)) round_sum_1_i (.value(sum_1_i), .result(rounded_sum_1_i));
-  round_saturate #(.IN_WIDTH(15), .SHIFT(1), .OUT_WIDTH(14)) round_sum_1_q (.value(sum_1_q), .result(rounded_sum_1_q));
-  round_saturate #(.IN_WIDTH(15), .SHIFT(1), .OUT_WIDTH(14)) round_difference_1_i (.value(difference_1_i), .result(rounded_difference_1_i));
-  round_saturate #(.IN_WIDTH(15), .SHIFT(1), .OUT_WIDTH(14)) round_difference_1_q (.value(difference_1_q), .result(rounded_difference_1_q));
+  round_saturate #(.IN_WIDTH(15), .SHIFT(1), .OUT_WIDTH(14), .SATURATE(1'b0)) round_sum_1_i (.value(sum_1_i), .result(rounded_sum_1_i));
+  round_saturate #(.IN_WIDTH(15), .SHIFT(1), .OUT_WIDTH(14), .SATURATE(1'b0)) round_sum_1_q (.value(sum_1_q), .result(rounded_sum_1_q));
+  round_saturate #(.IN_WIDTH(15), .SHIFT(1), .OUT_WIDTH(14), .SATURATE(1'b0)) round_difference_1_i (.value(difference_1_i), .result(rounded_difference_1_i));
+  round_saturate #(.IN_WIDTH(15), .SHIFT(1), .OUT_WIDTH(14), .SATURATE(1'b0)) round_difference_1_q (.value(difference_1_q), .result(rounded_difference_1_q));
 
   always_ff @(posedge clk) begin
     feedback_1_i[0] <= butterfly_1 ? rounded_difference_1_i : in_i;
@@ -88,10 +88,10 @@ module fft16_forward (
   assign difference_2_i = 15'(feedback_2_i[3]) - operand_2_i;
   assign difference_2_q = 15'(feedback_2_q[3]) - operand_2_q;
 
-  round_saturate #(.IN_WIDTH(15), .SHIFT(1), .OUT_WIDTH(14)) round_sum_2_i (.value(sum_2_i), .result(rounded_sum_2_i));
-  round_saturate #(.IN_WIDTH(15), .SHIFT(1), .OUT_WIDTH(14)) round_sum_2_q (.value(sum_2_q), .result(rounded_sum_2_q));
-  round_saturate #(.IN_WIDTH(15), .SHIFT(1), .OUT_WIDTH(14)) round_difference_2_i (.value(difference_2_i), .result(rounded_difference_2_i));
-  round_saturate #(.IN_WIDTH(15), .SHIFT(1), .OUT_WIDTH(14)) round_difference_2_q (.value(difference_2_q), .result(rounded_difference_2_q));
+  round_saturate #(.IN_WIDTH(15), .SHIFT(1), .OUT_WIDTH(14), .SATURATE(1'b0)) round_sum_2_i (.value(sum_2_i), .result(rounded_sum_2_i));
+  round_saturate #(.IN_WIDTH(15), .SHIFT(1), .OUT_WIDTH(14), .SATURATE(1'b0)) round_sum_2_q (.value(sum_2_q), .result(rounded_sum_2_q));
+  round_saturate #(.IN_WIDTH(15), .SHIFT(1), .OUT_WIDTH(14), .SATURATE(1'b0)) round_difference_2_i (.value(difference_2_i), .result(rounded_difference_2_i));
+  round_saturate #(.IN_WIDTH(15), .SHIFT(1), .OUT_WIDTH(14), .SATURATE(1'b0)) round_difference_2_q (.value(difference_2_q), .result(rounded_difference_2_q));
 
   always_ff @(posedge clk) begin
     feedback_2_i[0] <= butterfly_2 ? rounded_difference_2_i : stage_1_i;
@@ -180,8 +180,8 @@ module fft16_forward (
     product_q <= ((29'(product_iq_high) + 29'(product_qi_high)) <<< 7) + 29'(product_iq_low) + 29'(product_qi_low);
   end
 
-  round_saturate #(.IN_WIDTH(29), .SHIFT(12), .OUT_WIDTH(14)) round_product_i (.value(product_i), .result(rounded_product_i));
-  round_saturate #(.IN_WIDTH(29), .SHIFT(12), .OUT_WIDTH(14)) round_product_q (.value(product_q), .result(rounded_product_q));
+  round_saturate #(.IN_WIDTH(29), .SHIFT(12), .OUT_WIDTH(14), .SATURATE(1'b0)) round_product_i (.value(product_i), .result(rounded_product_i));
+  round_saturate #(.IN_WIDTH(29), .SHIFT(12), .OUT_WIDTH(14), .SATURATE(1'b0)) round_product_q (.value(product_q), .result(rounded_product_q));
 
   always_ff @(posedge clk) begin
     twiddled_i <= rounded_product_i;
@@ -209,10 +209,10 @@ module fft16_forward (
   assign difference_3_i = 15'(feedback_3_i[1]) - 15'(twiddled_i);
   assign difference_3_q = 15'(feedback_3_q[1]) - 15'(twiddled_q);
 
-  round_saturate #(.IN_WIDTH(15), .SHIFT(1), .OUT_WIDTH(14)) round_sum_3_i (.value(sum_3_i), .result(rounded_sum_3_i));
-  round_saturate #(.IN_WIDTH(15), .SHIFT(1), .OUT_WIDTH(14)) round_sum_3_q (.value(sum_3_q), .result(rounded_sum_3_q));
-  round_saturate #(.IN_WIDTH(15), .SHIFT(1), .OUT_WIDTH(14)) round_difference_3_i (.value(difference_3_i), .result(rounded_difference_3_i));
-  round_saturate #(.IN_WIDTH(15), .SHIFT(1), .OUT_WIDTH(14)) round_difference_3_q (.value(difference_3_q), .result(rounded_difference_3_q));
+  round_saturate #(.IN_WIDTH(15), .SHIFT(1), .OUT_WIDTH(14), .SATURATE(1'b0)) round_sum_3_i (.value(sum_3_i), .result(rounded_sum_3_i));
+  round_saturate #(.IN_WIDTH(15), .SHIFT(1), .OUT_WIDTH(14), .SATURATE(1'b0)) round_sum_3_q (.value(sum_3_q), .result(rounded_sum_3_q));
+  round_saturate #(.IN_WIDTH(15), .SHIFT(1), .OUT_WIDTH(14), .SATURATE(1'b0)) round_difference_3_i (.value(difference_3_i), .result(rounded_difference_3_i));
+  round_saturate #(.IN_WIDTH(15), .SHIFT(1), .OUT_WIDTH(14), .SATURATE(1'b0)) round_difference_3_q (.value(difference_3_q), .result(rounded_difference_3_q));
 
   always_ff @(posedge clk) begin
     feedback_3_i[0] <= butterfly_3 ? rounded_difference_3_i : twiddled_i;
@@ -248,10 +248,10 @@ module fft16_forward (
   assign difference_4_i = 15'(feedback_4_i) - operand_4_i;
   assign difference_4_q = 15'(feedback_4_q) - operand_4_q;
 
-  round_saturate #(.IN_WIDTH(15), .SHIFT(1), .OUT_WIDTH(14)) round_sum_4_i (.value(sum_4_i), .result(rounded_sum_4_i));
-  round_saturate #(.IN_WIDTH(15), .SHIFT(1), .OUT_WIDTH(14)) round_sum_4_q (.value(sum_4_q), .result(rounded_sum_4_q));
-  round_saturate #(.IN_WIDTH(15), .SHIFT(1), .OUT_WIDTH(14)) round_difference_4_i (.value(difference_4_i), .result(rounded_difference_4_i));
-  round_saturate #(.IN_WIDTH(15), .SHIFT(1), .OUT_WIDTH(14)) round_difference_4_q (.value(difference_4_q), .result(rounded_difference_4_q));
+  round_saturate #(.IN_WIDTH(15), .SHIFT(1), .OUT_WIDTH(14), .SATURATE(1'b0)) round_sum_4_i (.value(sum_4_i), .result(rounded_sum_4_i));
+  round_saturate #(.IN_WIDTH(15), .SHIFT(1), .OUT_WIDTH(14), .SATURATE(1'b0)) round_sum_4_q (.value(sum_4_q), .result(rounded_sum_4_q));
+  round_saturate #(.IN_WIDTH(15), .SHIFT(1), .OUT_WIDTH(14), .SATURATE(1'b0)) round_difference_4_i (.value(difference_4_i), .result(rounded_difference_4_i));
+  round_saturate #(.IN_WIDTH(15), .SHIFT(1), .OUT_WIDTH(14), .SATURATE(1'b0)) round_difference_4_q (.value(difference_4_q), .result(rounded_difference_4_q));
 
   always_ff @(posedge clk) begin
     feedback_4_i <= butterfly_4 ? rounded_difference_4_i : stage_3_i;

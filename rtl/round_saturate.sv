@@ -2,7 +2,8 @@
 module round_saturate #(
   parameter int IN_WIDTH = 24,
   parameter int SHIFT = 8,
-  parameter int OUT_WIDTH = 14
+  parameter int OUT_WIDTH = 14,
+  parameter bit SATURATE = 1'b1
 ) (
   input  logic signed [IN_WIDTH-1:0]  value,
   output logic signed [OUT_WIDTH-1:0] result
@@ -32,6 +33,13 @@ module round_saturate #(
     end
   endgenerate
 
-  assign result = (rounded > MAX_OUT) ? MAX_OUT[OUT_WIDTH-1:0] : (rounded < MIN_OUT) ? MIN_OUT[OUT_WIDTH-1:0] : rounded[OUT_WIDTH-1:0];
+  // Stages whose range is bounded below full scale leave the clamp out.
+  generate
+    if (SATURATE) begin : g_saturate
+      assign result = (rounded > MAX_OUT) ? MAX_OUT[OUT_WIDTH-1:0] : (rounded < MIN_OUT) ? MIN_OUT[OUT_WIDTH-1:0] : rounded[OUT_WIDTH-1:0];
+    end else begin : g_wrap
+      assign result = rounded[OUT_WIDTH-1:0];
+    end
+  endgenerate
 
 endmodule
