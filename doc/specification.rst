@@ -169,9 +169,13 @@ In every block each pair is written once and read once at delay D. While a
 swap fills the shadow history, each pair is also read a second time at the
 incoming delay D'. A bank is then busy in 6 of 16 cycles.
 
-The write of pair ``k`` happens in the cycle after slot ``2k+1`` arrives, the
-read at D in the cycle after that, and the shadow read one cycle later again.
-With D = 0 the read returns the word written the cycle before.
+The read of pair ``k`` at D happens in the cycle in which slot ``2k+1``
+arrives, the shadow read at D' in the next cycle, and the write of the pair
+one cycle later again. With D = 0 (or D' = 0) the pair is not yet in the SRAM,
+so the window takes it from the write data register instead. The window
+register selects one of the four banks or the write data with a registered
+one-hot select, and forces zero under the flush rule. The four register
+stages are the pairing, write data, window and output registers.
 
 Subband FIR
 -----------
