@@ -65,9 +65,10 @@ firmware has read ``armed`` from every slice.
 Register ring
 -------------
 
-The ring is a daisy chain of the sixteen slices on ``ring_clk``. A slice
-forwards every word one cycle after it arrives, changed or not, or drops it.
-Words are 16 bits.
+The ring is a daisy chain of the sixteen slices on ``ring_clk``. A word on
+``ring_in_data`` in one ring cycle is on ``ring_out_data`` in the next, changed
+or not, unless the slice drops it. Words are 16 bits, and ``ring_out_data`` is
+zero while ``ring_out_valid`` is low.
 
 Framing
 ~~~~~~~
@@ -98,7 +99,8 @@ swap          3      1       argument bit 7 = query flag, bits 1:0 = page
 
 Bits not listed are ignored. Tap indices 0 to ``OWN_TAPS``-1 are the own
 taps, 6 is the lower neighbour tap (a) and 7 the upper neighbour tap (b).
-Other indices are refused.
+Other indices are refused with the sticky refused bit, and nothing is
+written.
 
 Addressing and forwarding
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -121,8 +123,11 @@ and leaves the last slice to firmware.
 A slice checks the length of every run that is not a reply against its
 opcode. A run of the wrong length is discarded: nothing in it is taken, even
 if it was addressed to this slice, and the sticky framing error bit is set.
-A write, tap write or swap takes effect in the cycle after its last word, once
-``ring_in_valid`` has fallen.
+A read of the wrong length addressed to this slice still leaves as a reply of
+the same length with word 1 replaced, since it is forwarded word by word
+before its length is known, and it has no other effect. A write, tap write or
+swap takes effect at the clock edge that ends the first idle cycle after its
+last word, so a read sent after one idle cycle already sees it.
 
 Registers
 ---------
@@ -148,8 +153,8 @@ bits  name              after reset  meaning
 1:0   active_page       0            active page, from the last answer
 2     active_valid      0            a page is active, from the last answer
 3     armed             core's       the core holds an armed swap (synchronized)
-4     request           1            a request to the core is outstanding
-6:5   pending_page      0            page of the outstanding swap
+4     request           1            a swap or query was accepted and is not yet answered
+6:5   pending_page      0            page of the outstanding or last swap
 7     recovering        1            waiting for the answer to the query after reset
 11:8  locked            1111         page p locked (bit 8 + p)
 12    framing_error     0            sticky: a run of the wrong length was seen
@@ -217,6 +222,7 @@ first ring cycle after a ring reset                  the slice raises its own qu
 swap packet in the first ring cycles after reset     refused (recovering), sticky refused bit
 first clk cycle after a core reset                   a strobe there is the first strobe; samples before it are
                                                      ignored
+CLEAR write in the cycle an answer sets bit 14 or 15 the bit stays set
 two packets without an idle cycle between            one run of the wrong length, discarded with a framing error
 STATUS read while ``armed`` changes                  the value synchronized when the reply's data word passes
 tap SRAM write and read on one address               cannot happen: writes go to unlocked pages, reads to the active
@@ -228,6 +234,8 @@ Resets
 
 ``rst_n`` and ``ring_rst_n`` are asynchronous and active low. Each domain
 leaves reset on the second rising edge of its own clock after the pin rises,
-and takes transfers from the next cycle. No port of a domain accepts a
+and takes transfers from the next cycle. After a ring reset a slice takes a
+run only after it has seen ``ring_in_valid`` low in a cycle after the reset
+has ended, so the first header it can take is in the second cycle. No port of a domain accepts a
 transfer while that domain is in reset. The effects of each reset alone are
 given in the specification (Resets alone).
