@@ -168,7 +168,9 @@ ends: the ring side has raised its own query. Once the answer arrives,
 ``request`` and ``recovering`` fall and ``locked`` shows only the active page.
 The core's sticky bits (14 and 15) arrive with each answer and are ORed into
 the status. The core sets its core reset bit on every core reset, so the
-first answer after one reports it.
+first answer after one reports it. A ring reset clears the ring side's sticky
+bits, so a core reset bit delivered just before a ring reset is lost with
+them.
 
 Swap sequence
 -------------
@@ -202,8 +204,9 @@ swap packet while recovering                         refused, sticky refused bit
 swap naming the active page                          refused, sticky refused bit
 swap to a page whose delay is not valid              refused, sticky refused bit
 query while ``request`` is high                      refused, sticky refused bit
-strobe in the cycle the core arms                    the core must have been armed in an earlier cycle; such a
-                                                     strobe changes nothing (firmware strobes after reading armed)
+strobe in the cycle the core arms                    a strobe commits only if ``armed`` was already high while the
+                                                     strobe was on the pins; a strobe in the cycle at whose end
+                                                     the core arms changes nothing
 on-grid strobe while armed                           commits the swap; it completes whatever the request does
 off-grid strobe while armed                          ignored, strobe error; the swap stays armed
 strobe while a committed swap fills                  changes nothing

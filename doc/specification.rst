@@ -383,7 +383,9 @@ side (``ring_clk``) and the core (``clk``):
    page, active valid, sticky strobe error and core reset bits), clears its
    own sticky bits and raises ``acknowledge``. The answer register is held
    while ``acknowledge`` is high and is never reset. The ring side takes the
-   answer, drops ``request``, and the core drops ``acknowledge``.
+   answer, drops ``request``, and the core drops ``acknowledge``. In stream
+   cycles ``armed`` falls at ``16N + 31``, the answer is loaded in the same
+   cycle and ``acknowledge`` rises at ``16N + 32``.
 
 ``armed`` stays high from arming until the swap takes effect or is cancelled.
 A strobe that finds the core not armed changes nothing.
@@ -403,6 +405,8 @@ Rules at the edges of the handshake:
   is complete, with the new page.
 - A request that was high across a core reset is never applied. After the
   reset the core answers it with "no active page" and the core reset bit.
+  This holds for any request seen high after the reset before it has been
+  seen low, including one that rose during the reset.
 
 Page lock
 ~~~~~~~~~
