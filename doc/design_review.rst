@@ -38,16 +38,16 @@ and held.
        and mixes delays for ``OWN_TAPS``-1 blocks.
      - Shadow history filled by a second SRAM read at the incoming D for
        ``OWN_TAPS``-1 blocks; taps, D and history switch together at band 0.
-     - ``workload`` (D up and down), ``swap_extremes`` (D = 0 to 127 and
-       back), every sample against the model.
+     - ``workload`` (D up and down), ``swap`` (D = 0 to 127 and back),
+       every sample against the model.
    * - DR-3
      - serious
      - The swap request reaches the sixteen slices over 150 ns or more; a
        strobe inside that span applies the page on some slices a frame early.
      - ``armed`` is synchronized to the ring side and readable at any time;
        firmware strobes after every slice reports it.
-     - ``armed`` (a strobe before arming applies nothing; the swap point is
-       block m + ``OWN_TAPS`` - 1).
+     - ``swap`` (``armed`` read before the strobe, a strobe with no armed
+       swap applies nothing, the swap point is block m + ``OWN_TAPS`` - 1).
    * - DR-4
      - serious
      - A core reset or a sticky bit changing while ``acknowledge`` is high
@@ -78,8 +78,9 @@ and held.
        reset, so a live page can look free after reset.
      - Gate enable = load or reset on every gated register with a
        synchronous reset.
-     - ``reset_values`` (status and lock right after each reset); gate-level
-       runs from random and all-ones states.
+     - The bring-up of every run (STATUS and lock right after the ring
+       reset, refusals while recovering, then the answer); gate-level runs
+       from random and all-ones states.
    * - DR-8
      - minor
      - A 48-word analysis line carries 360 unused flops or 15 uncounted
@@ -92,19 +93,21 @@ and held.
        gives it lag 2 unseen.
      - Neighbours read from the lag-1 history by band index, without an
        extra write stage in the one-cycle case.
-     - ``band_edges`` (energy only in band 0, only in band 15, leakage taps).
+     - ``bands`` (energy only in band 0, only in band 15, leakage taps).
    * - DR-10
      - minor
      - With no active page the core still reads tap page 0 while firmware
        writes it.
      - Tap SRAM read enable low while no page is active.
-     - ``no_page`` (writes to page 0 with no page active, output zero).
+     - ``ring_protocol`` (writes to page 0 with no page active, output
+       stays zero).
    * - DR-11
      - minor
      - A swap packet just after a ring reset meets the ring side's own query
        on the single request line.
      - Refused with the sticky refused bit while the ring side recovers.
-     - ``ring_reset`` (swap in the first ring cycles after reset).
+     - ``ring_reset`` and the bring-up of every run (swap in the first ring
+       cycles after reset, refused).
    * - DR-12
      - minor
      - The outline was sized once, and only the core at 5:1, while
@@ -146,5 +149,6 @@ and held.
        last slice's status.
      - A reply flag in the header; every slice forwards flagged packets
        unchanged and never decodes them.
-     - ``ring_protocol`` (reply-flagged packet forwarded unchanged), and the
-       three-slice ring chain test.
+     - ``ring_protocol`` (reply-flagged packets forwarded unchanged and not
+       decoded), and the three-slice ring chain test ``tb/ring_chain_tb.sv``
+       (reads of the first slice return through the other two).
