@@ -44,9 +44,9 @@ reset and until the first frame strobe after it.
 
 The output bus carries one sample a cycle once ``out_valid`` has risen. After
 a core reset ``out_valid`` is low and ``out_i`` and ``out_q`` are zero. The
-first strobe after the reset starts the stream, and ``out_valid`` rises 176
-cycles after that strobe (for ``OWN_TAPS`` = 4, 16 cycles more for each
-extra tap). It then stays high in every cycle, across page swaps, until the
+first strobe after the reset starts the stream, and ``out_valid`` rises 192
+cycles after that strobe (with ``OWN_TAPS`` = 5; 16 cycles fewer for each tap
+less). It then stays high in every cycle, across page swaps, until the
 next core reset. Output sample ``y[j]`` is on the pins 63 cycles after input
 sample ``x[j]``, and the channel's bulk delay D adds ``16 D`` cycles to the
 response inside it.

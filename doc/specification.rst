@@ -335,8 +335,8 @@ Every datapath register may hold anything after power-up. The flush rule of
 the delay line, the FIR history and the bank lines clear that out: the FIR
 outputs ``Y[n]`` are exact from block ``T+1`` on (its history then holds only
 blocks 2 and later), and the synthesis line from output block ``T+3`` on.
-``out_valid`` therefore rises with ``y[16(T+3)]`` (``y[112]`` for T = 4, on the
-pins at stream cycle 174) and stays high in every cycle until the next core
+``out_valid`` therefore rises with ``y[16(T+3)]`` (``y[128]`` for T = 5, on the
+pins at stream cycle 190) and stays high in every cycle until the next core
 reset. From that sample on every output equals the model, whose state before
 ``x[0]`` is zero. While ``out_valid`` is low, ``out_i`` and ``out_q`` are zero.
 

@@ -5,7 +5,7 @@
 // effect. Swaps and queries go to the core over a four-phase handshake, and
 // the page lock is kept here from the answers the core sends back.
 module ring_interface #(
-  parameter int OWN_TAPS = 4
+  parameter int OWN_TAPS = 5
 ) (
   input  logic        ring_clk,
   input  logic        ring_rst,

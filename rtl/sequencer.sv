@@ -4,7 +4,7 @@
 // and play out a committed swap: OWN_TAPS-1 blocks of shadow fill, then the new
 // delay, tap page and FIR history at band 0 of one block, each at its own unit.
 module sequencer #(
-  parameter int OWN_TAPS = 4
+  parameter int OWN_TAPS = 5
 ) (
   input  logic       clk,
   input  logic       rst,

@@ -1,6 +1,6 @@
 // Subband multipath convolver, top level
 module subband_convolver #(
-  parameter int OWN_TAPS = 4
+  parameter int OWN_TAPS = 5
 ) (
   input  logic               clk,
   input  logic               rst_n,

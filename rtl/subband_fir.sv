@@ -4,7 +4,7 @@
 // is filled from the shadow samples during a swap, and a swap only exchanges
 // their roles. The pipeline is operands, real products, pair sums, total, round.
 module subband_fir #(
-  parameter int OWN_TAPS = 4
+  parameter int OWN_TAPS = 5
 ) (
   input  logic                       clk,
   input  logic                       rst,

@@ -2,7 +2,7 @@
 // on ring_clk and read one band a cycle on clk. The taps go to the FIR straight
 // from the macros' read registers and are zero after a cycle without a read.
 module tap_store #(
-  parameter int OWN_TAPS = 4
+  parameter int OWN_TAPS = 5
 ) (
   input  logic                       clk,
   input  logic                       rst,

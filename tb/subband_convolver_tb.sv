@@ -5,7 +5,7 @@ module subband_convolver_tb;
 
   import convolver_tb_pkg::*;
 
-  localparam int OWN_TAPS = 4;
+  localparam int OWN_TAPS = 5;
   localparam int LATENCY = 63;
   localparam int FIRST_COMPARED = 16 * (OWN_TAPS + 3);
   localparam int VALID_RISE = FIRST_COMPARED + LATENCY + 1;
@@ -1279,13 +1279,15 @@ module subband_convolver_tb;
     check_status(ST_FRAMING_ERROR, 16'hFFFF, "three-word read");
 
     // CLEAR acts on the written bit positions only
-    write_tap(0, 3, 4, 20'h0_0100);
-    check_status(ST_FRAMING_ERROR | ST_REFUSED, 16'hFFFF, "tap index 4");
+    write_tap(0, 3, 5, 20'h0_0100);
+    check_status(ST_FRAMING_ERROR | ST_REFUSED, 16'hFFFF, "tap index 5");
     clear_sticky(ST_FRAMING_ERROR | 16'h0FFF);
     check_status(ST_REFUSED, 16'hFFFF, "CLEAR of the framing error bit");
     clear_sticky(ST_REFUSED);
-    write_tap(2, 3, 5, 20'h0_0100);
-    check_status(ST_REFUSED, 16'hFFFF, "tap index 5");
+
+    // own tap index 4 exists only with five own taps
+    write_tap(2, 3, 4, 20'h0_0100);
+    check_status((OWN_TAPS > 4) ? 16'h0 : ST_REFUSED, 16'hFFFF, "own tap index 4");
     clear_sticky(ST_STICKY);
     check_status(16'h0, 16'hFFFF, "after CLEAR");
 
