@@ -24,3 +24,9 @@ equivalence = cd $(1) && $(EQUIVALENCE_TOOL) --config job.yaml > $(2) 2>&1; stat
 
 SIMULATION_TOOL ?= poppy
 TOOL_VERSIONS = $(SYNTHESIS_TOOL) --version; $(LAYOUT_TOOL) --version; $(SIMULATION_TOOL) --version; $(EQUIVALENCE_TOOL) --version
+
+# $(call simulate,top,sources,cell models,plusargs,log): four-state simulation, which passes only
+# when the run exits cleanly and its last line is BENCH PASS
+simulate = { $(SIMULATION_TOOL) sim --top $(1) --timescale 1ns/1ps $(2) $(foreach model,$(3),-v $(model)) $(4) \
+	> $(5) 2>&1; status=$$?; last=$$(tail -1 $(5)); \
+	if [ $$status -ne 0 ] || [ "$$last" != "BENCH PASS" ]; then tail -20 $(5); false; fi; }
