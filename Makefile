@@ -25,7 +25,7 @@ export FLOW_BUILD := $(BUILD)
 export FLOW_THREADS := $(THREADS)
 export SYNTH_NETLIST := $(BUILD)/synth/$(TOP).v
 
-.PHONY: all synth floorplan pdn global_place place flow equivalence early check_floorplan check_tests vt_share ci clean_flow versions FORCE
+.PHONY: all synth floorplan pdn global_place place flow equivalence early check_floorplan check_tests vt_share bench_sim ring_chain ci clean_flow versions FORCE
 .DELETE_ON_ERROR:
 
 all: flow
@@ -124,6 +124,27 @@ check_tests:
 vt_share: $(SYNTH_NETLIST) $(BUILD)/place.odb
 	python3 scripts/vt_share.py $(SYNTH_NETLIST)
 	python3 scripts/vt_share.py $(BUILD)/place.v
+
+# The testbench and the ring chain test in the four-state simulator. The SRAM models are the
+# project's: the kit's delay SRAM model ORs a write into the old word.
+SIM := $(BUILD)/sim
+SIM_MODELS := macros/fakeregfile_64x64.v macros/fakeram_256x64.v
+CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+CLOCK_PERIOD_NS := 0.889
+bench_plusargs = $(shell python3 scripts/design_sources.py $(DESIGN) plusargs $(1))
+
+bench_sim:
+	@mkdir -p $(SIM)
+	@$(foreach run,$(shell python3 scripts/design_sources.py $(DESIGN) runs), \
+		$(call simulate,$(shell python3 scripts/design_sources.py $(DESIGN) bench_top),\
+		$(shell python3 scripts/design_sources.py $(DESIGN) bench_files) $(RTL_FILES) $(SIM_MODELS),\
+		$(CELL_MODELS),$(call bench_plusargs,$(run)) +period_ns=$(CLOCK_PERIOD_NS),$(SIM)/run$(run).log) \
+		&& echo "bench run $(run) ($(call bench_plusargs,$(run))) passed" &&) true
+
+ring_chain:
+	@mkdir -p $(SIM)
+	@$(call simulate,ring_chain_tb,tb/convolver_tb_pkg.sv $(RTL_FILES) $(SIM_MODELS) tb/ring_chain_tb.sv,\
+		$(CELL_MODELS),,$(SIM)/ring_chain.log) && echo "ring chain test passed"
 
 ci: check_tests flow check_floorplan vt_share equivalence early
 

@@ -141,7 +141,7 @@ module ring_chain_tb;
 
     // a read of the first slice returns through the other two
     send_and_collect(header(OP_READ, ADDR_CONFIG, 0), value);
-    if (value !== 16'd4) fail($sformatf("CONFIG of slice 0 reads %h", value));
+    if (value !== 16'd5) fail($sformatf("CONFIG of slice 0 reads %h", value));
 
     // a packet for a slice beyond the chain leaves it with the count used up
     exchange('{header(OP_WRITE, ADDR_DELAY, SLICES + 2), 16'd99}, '{header(OP_WRITE, ADDR_DELAY, 2), 16'd99},

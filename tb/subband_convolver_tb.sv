@@ -716,13 +716,24 @@ module subband_convolver_tb;
     expect_no_page(what);
   endtask
 
+  // Taps of a band go out in a random order, so that a write that also lands
+  // in another field of the same SRAM word is not hidden by a later write.
   task automatic load_page(input int page);
     int taps[$];
+    int other;
+    int swapped;
     for (int tap = 0; tap < OWN_TAPS; tap++) taps.push_back(tap);
     taps.push_back(6);
     taps.push_back(7);
-    for (int band = 0; band < 16; band++)
+    for (int band = 0; band < 16; band++) begin
+      for (int k = taps.size() - 1; k > 0; k--) begin
+        other = int'(draw() % 32'(k + 1));
+        swapped = taps[k];
+        taps[k] = taps[other];
+        taps[other] = swapped;
+      end
       foreach (taps[k]) write_tap(page, band, taps[k], case_taps[page * 128 + band * 8 + taps[k]][19:0]);
+    end
   endtask
 
   // Swap procedure, with the swap packet and then STATUS until armed
