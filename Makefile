@@ -153,3 +153,6 @@ versions:
 
 clean_flow:
 	rm -rf $(BUILD)
+
+# Clock tree, routing, GDS and hand-off views
+include flow/backend.mk

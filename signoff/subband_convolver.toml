@@ -71,4 +71,5 @@ reason = "asynchronous reset inputs into reset_sync"
 
 [files]
 synth = "build/flow/synth/subband_convolver.v"
-def = "build/flow/place.def"
+def = "build/flow/finish.def"
+gds = "build/flow/subband_convolver.gds"

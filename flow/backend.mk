@@ -1,0 +1,57 @@
+# Clock tree, routing, finishing, GDS and hand-off views of subband_convolver
+# Included by the Makefile after its own layout stages, whose variables and layout_stage it uses.
+
+PYTHON_EXE ?= python3
+VIEWS := $(BUILD)/views
+GDS := $(BUILD)/$(TOP).gds
+PICTURE := $(BUILD)/$(TOP).png
+
+.PHONY: clone cts route finish gds views picture backend
+
+# Layout stages after placement
+$(eval $(call layout_stage,clone,$(call stamps,$(BUILD)/place.odb $(BUILD)/instances.tcl),flow/scan.tcl))
+$(eval $(call layout_stage,cts,$(call stamps,$(BUILD)/clone.odb),flow/scan.tcl))
+$(eval $(call layout_stage,route,$(call stamps,$(BUILD)/cts.odb),))
+$(eval $(call layout_stage,finish,$(call stamps,$(BUILD)/route.odb),))
+
+# GDS: the final DEF streamed with the kit's layers, and the cells' own layout merged in
+gds: $(GDS)
+$(GDS): $(call stamps,$(BUILD)/finish.odb $(BUILD)/finish.def scripts/gds_merge.py)
+	@echo "gds of $(TOP)"
+	@start=$$(date +%s); $(PYTHON_EXE) scripts/gds_merge.py --def $(BUILD)/finish.def --output $@ \
+		> $(BUILD)/gds.log 2>&1 || { tail -20 $(BUILD)/gds.log; exit 1; }; \
+	echo "gds $$(( $$(date +%s) - start )) s" >> $(REPORTS)/runtimes.txt
+	@tail -3 $(BUILD)/gds.log
+
+# Hand-off views: the abstract, netlist, parasitics and constraints first, then a timing model for
+# each corner in a session of its own, so that one corner's delays never leak into the other's
+VIEW_COMMON := $(call stamps,$(BUILD)/finish.odb flow/views.tcl $(LAYOUT_COMMON))
+# $(call view_session,kind,target,prerequisites)
+define view_session
+$(2): $(3) $(VIEW_COMMON)
+	@mkdir -p $(VIEWS)
+	@echo "views $(1)"
+	@start=$$$$(date +%s); VIEW_KIND=$(1) $$(call layout,flow/views.tcl,$(VIEWS)/$(1).log); \
+	echo "views_$(1) $$$$(( $$$$(date +%s) - start )) s" >> $(REPORTS)/runtimes.txt
+endef
+$(eval $(call view_session,abstract,$(VIEWS)/$(TOP).lef,))
+$(VIEWS)/$(TOP).v $(VIEWS)/$(TOP).spef $(VIEWS)/$(TOP).sdc: $(VIEWS)/$(TOP).lef ;
+$(eval $(call view_session,slow,$(VIEWS)/$(TOP)_slow.lib,$(call stamps,$(VIEWS)/$(TOP).spef $(VIEWS)/$(TOP).sdc)))
+$(eval $(call view_session,fast,$(VIEWS)/$(TOP)_fast.lib,$(call stamps,$(VIEWS)/$(TOP).spef $(VIEWS)/$(TOP).sdc)))
+views: $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP)_slow.lib $(VIEWS)/$(TOP)_fast.lib
+	@ls -l $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP).spef $(VIEWS)/$(TOP).sdc \
+		$(VIEWS)/$(TOP)_slow.lib $(VIEWS)/$(TOP)_fast.lib
+
+# Picture of the final layout
+picture: $(PICTURE)
+$(PICTURE): $(call stamps,$(BUILD)/finish.def scripts/layout_picture.tcl)
+	@echo "picture of $(TOP)"
+	@QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(BUILD)/finish.def LAYOUT_PICTURE=$@ \
+		openroad -no_init -no_splash -exit scripts/layout_picture.tcl > $(BUILD)/picture.log 2>&1 \
+		|| { tail -20 $(BUILD)/picture.log; exit 1; }
+
+# Figures of the back-end stages in one file
+backend: finish gds views picture
+	@for stage in clone cts route finish; do cat $(REPORTS)/$$stage.rpt; done > $(REPORTS)/backend.rpt
+	@cat $(REPORTS)/finish_figures.rpt >> $(REPORTS)/backend.rpt
+	@cat $(REPORTS)/backend.rpt
