@@ -182,7 +182,8 @@ proc clone_flop {inst output leaves repeaters limit} {
             lappend copies_made $copy
             $copy setLocation {*}[lindex $centres $index]
             $copy setPlacementStatus PLACED
-            set net [odb::dbNet_create $block $name]
+            # a Verilog netlist cannot give a net the name of a cell
+            set net [odb::dbNet_create $block ${name}_q]
             [$copy findITerm [[$output getMTerm] getName]] connect $net
             incr copies
         }
@@ -199,7 +200,7 @@ proc clone_flop {inst output leaves repeaters limit} {
                 $inverter setLocation {*}[lindex $centres $index]
                 $inverter setPlacementStatus PLACED
                 [$inverter findITerm A] connect $net
-                set inverted_net [odb::dbNet_create $block $name]
+                set inverted_net [odb::dbNet_create $block ${name}_y]
                 [$inverter findITerm Y] connect $inverted_net
             }
             $object connect $inverted_net

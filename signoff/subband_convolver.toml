@@ -1,5 +1,5 @@
 # Sign-off configuration of subband_convolver
-include = "signoff/subband_convolver.limits.toml"
+include = ["signoff/subband_convolver.limits.toml", "signoff/subband_convolver.power.toml"]
 design = "design.json"
 
 [[mode]]
@@ -68,6 +68,22 @@ scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset inputs into reset_sync"
+
+# The page handshake between the ring side and the core
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_page_control.acknowledge", "u_page_control.armed", "u_ring.request"]
+reason = "request, acknowledge and armed each pass a two-flop sync_cell in the receiving domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.query", "u_ring.next_page", "u_ring.next_delay"]
+reason = "held stable while request is high, and taken into the core's pending registers only once the synchronized request shows a new handshake"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_page_control.answer"]
+reason = "loaded in the cycle before acknowledge rises and held while it is high; the ring side takes it only after the synchronized acknowledge"
 
 [files]
 synth = "build/flow/synth/subband_convolver.v"

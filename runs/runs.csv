@@ -1,0 +1,7 @@
+run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
+sizing_3taps,4a97cdf,synthesis,-80,-15142,,,,8498,synthesis estimate; OWN_TAPS=3; 34733 cells
+sizing_4taps,4a97cdf,synthesis,-95,-9879,,,,9090,synthesis estimate; OWN_TAPS=4; 38924 cells
+sizing_5taps,4a97cdf,synthesis,-84,-16891,,,,9599,synthesis estimate; OWN_TAPS=5; 41889 cells
+place_4taps,4a97cdf,detailed placement,11.7,0,,,,9866,SS ideal clocks; die 62.8 x 313.9 um
+place_5taps,79fc1ca,detailed placement,16.0,0,,,,10611,SS ideal clocks; die 64.6 x 323.1 um
+route_5taps,42731d1,finish,18.5,0,0.5,0,0,11162,flow's own extraction; setup SS, hold FF
