@@ -30,3 +30,7 @@ TOOL_VERSIONS = $(SYNTHESIS_TOOL) --version; $(LAYOUT_TOOL) --version; $(SIMULAT
 simulate = { $(SIMULATION_TOOL) sim --top $(1) --timescale 1ns/1ps $(2) $(foreach model,$(3),-v $(model)) $(4) \
 	> $(5) 2>&1; status=$$?; last=$$(tail -1 $(5)); \
 	if [ $$status -ne 0 ] || [ "$$last" != "BENCH PASS" ]; then tail -20 $(5); false; fi; }
+
+# $(call simulate_netlist,top,sources,cell models,plusargs,log): the same for a gate-level netlist, whose
+# cell models run with no path delays or timing checks
+simulate_netlist = $(call simulate,$(1),--threads $(THREADS) -nospecify $(2),$(3),$(4),$(5))
