@@ -25,7 +25,8 @@ export FLOW_BUILD := $(BUILD)
 export FLOW_THREADS := $(THREADS)
 export SYNTH_NETLIST := $(BUILD)/synth/$(TOP).v
 
-.PHONY: all synth floorplan pdn global_place place flow equivalence early check_floorplan check_tests vt_share bench_sim ring_chain ci clean_flow versions FORCE
+.PHONY: all synth floorplan pdn global_place place flow equivalence early check_floorplan check_tests vt_share bench_sim ring_chain ci clean_flow versions power_sources signoff FORCE
+.PHONY: check_utilization check_clock_tree check_fanout scan_shift reset_x_check latency_netlist project_checks
 .DELETE_ON_ERROR:
 
 all: flow
@@ -120,6 +121,44 @@ check_tests:
 	@if python3 scripts/vt_share.py tests/cases/vt_share_bad.v > $(REPORTS)/vt_share_bad.rpt 2>&1; then \
 		echo "SLVT share check did not fail on a bad input"; exit 1; fi
 	@grep -q "over 35%" $(REPORTS)/vt_share_bad.rpt && echo "SLVT share check fails on the bad input as it should"
+	@python3 scripts/check_utilization.py --floorplan tests/cases/check_utilization_bad.def \
+		--final tests/cases/check_utilization_bad.def --lef $(FLOORPLAN_LEFS) > $(REPORTS)/check_utilization_bad.rpt; status=$$?; \
+	if [ $$status -ne 1 ]; then cat $(REPORTS)/check_utilization_bad.rpt; echo "utilization check did not fail on a bad input"; exit 1; fi; \
+	for item in die_aspect_floorplan die_aspect_final starting_utilization final_utilization; do \
+		grep -q "^FAIL  $$item:" $(REPORTS)/check_utilization_bad.rpt || { echo "utilization check missed $$item"; exit 1; }; done
+	@echo "utilization check fails on the bad input as it should"
+	@CLOCK_TREE_DEF=tests/cases/check_clock_tree_bad.def CLOCK_TREE_SPEF=tests/cases/check_clock_tree_bad.spef \
+		CLOCK_TREE_SDC=tests/cases/check_clock_tree_bad.sdc openroad -no_init -no_splash -threads 1 -exit \
+		scripts/check_clock_tree.tcl > $(REPORTS)/check_clock_tree_bad.rpt 2>&1; status=$$?; \
+	if [ $$status -ne 1 ]; then tail -20 $(REPORTS)/check_clock_tree_bad.rpt; echo "clock tree check did not fail on a bad input"; exit 1; fi; \
+	for item in registers_clocked_slow registers_clocked_fast register_spread_clk_slow register_spread_clk_fast; do \
+		grep -q "^FAIL  $$item:" $(REPORTS)/check_clock_tree_bad.rpt || { echo "clock tree check missed $$item"; exit 1; }; done
+	@echo "clock tree check fails on the bad input as it should"
+	@python3 scripts/check_fanout.py --netlist tests/cases/gate_netlist_bad.v --lef $(FLOORPLAN_LEFS) \
+		> $(REPORTS)/check_fanout_bad.rpt; status=$$?; \
+	if [ $$status -ne 1 ] || ! grep -q "^FAIL  flop_fanout: worst 34 loads (wide)" $(REPORTS)/check_fanout_bad.rpt; then \
+		cat $(REPORTS)/check_fanout_bad.rpt; echo "fanout check did not fail on a bad input"; exit 1; fi
+	@echo "fanout check fails on the bad input as it should"
+	@mkdir -p $(GATE_SIM)/bad
+	@python3 scripts/cell_models.py --netlist tests/cases/gate_netlist_bad.v --models $(NETLIST_CELL_MODELS) $(SIM_MODELS) \
+		--output $(GATE_SIM)/bad/lvt_cells.v > /dev/null
+	@python3 scripts/scan_shift.py --netlist tests/cases/gate_netlist_bad.v --lef $(FLOORPLAN_LEFS) \
+		--report tests/cases/scan_shift_bad.rpt --output $(GATE_SIM)/bad/scan_shift_tb.sv > $(REPORTS)/scan_shift_bad.rpt
+	@if $(call simulate_netlist,scan_shift_tb,$(GATE_SIM)/bad/scan_shift_tb.sv tests/cases/gate_netlist_bad.v,\
+		$(NETLIST_CELL_MODELS) $(GATE_SIM)/bad/lvt_cells.v,,$(GATE_SIM)/bad/scan_shift.log) > /dev/null; then \
+		echo "scan shift simulation did not fail on a bad input"; exit 1; fi; \
+	grep -q "^ERROR chain 3," $(GATE_SIM)/bad/scan_shift.log || { echo "scan shift simulation missed chain 3"; exit 1; }
+	@echo "scan shift simulation fails on the bad input as it should"
+	@if $(call simulate_netlist,reset_x_tb,tb/reset_x_tb.sv tests/cases/gate_netlist_bad.v,\
+		$(NETLIST_CELL_MODELS) $(GATE_SIM)/bad/lvt_cells.v,,$(GATE_SIM)/bad/reset_x.log) > /dev/null; then \
+		echo "reset check did not fail on a bad input"; exit 1; fi; \
+	grep -q "out_valid is unknown" $(GATE_SIM)/bad/reset_x.log || { echo "reset check missed out_valid"; exit 1; }
+	@echo "reset check fails on the bad input as it should"
+	@if $(call simulate_netlist,$(shell python3 scripts/design_sources.py $(DESIGN) bench_top),\
+		$(shell python3 scripts/design_sources.py $(DESIGN) bench_files) tests/cases/gate_netlist_bad.v,\
+		$(NETLIST_CELL_MODELS) $(GATE_SIM)/bad/lvt_cells.v,+test=latency +period_ns=$(CLOCK_PERIOD_NS),\
+		$(GATE_SIM)/bad/latency.log) > /dev/null; then echo "netlist latency run did not fail on a bad input"; exit 1; fi
+	@echo "netlist latency run fails on the bad input as it should"
 
 vt_share: $(SYNTH_NETLIST) $(BUILD)/place.odb
 	python3 scripts/vt_share.py $(SYNTH_NETLIST)
@@ -146,6 +185,77 @@ ring_chain:
 	@$(call simulate,ring_chain_tb,tb/convolver_tb_pkg.sv $(RTL_FILES) $(SIM_MODELS) tb/ring_chain_tb.sv,\
 		$(CELL_MODELS),,$(SIM)/ring_chain.log) && echo "ring chain test passed"
 
+# The project's own checks of the finished layout, beside the sign-off command's
+ROUTED_NETLIST = $(BUILD)/views/$(TOP).v
+GATE_SIM := $(BUILD)/gate_sim
+NETLIST_CELL_MODELS = $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_*.v))
+PROJECT_CHECKS := check_utilization check_clock_tree check_fanout scan_shift reset_x_check latency_netlist
+
+check_utilization: $(BUILD)/finish.odb
+	@mkdir -p $(REPORTS)
+	python3 scripts/check_utilization.py --floorplan $(BUILD)/floorplan.def --final $(BUILD)/finish.def \
+		--lef $(FLOORPLAN_LEFS) | tee $(REPORTS)/check_utilization.rpt; exit $${PIPESTATUS[0]}
+
+check_clock_tree: $(BUILD)/finish.odb $(BUILD)/views/$(TOP).spef
+	@mkdir -p $(REPORTS)
+	@CLOCK_TREE_DEF=$(BUILD)/finish.def CLOCK_TREE_SPEF=$(BUILD)/views/$(TOP).spef CLOCK_TREE_SDC=constraints/func.sdc \
+		openroad -no_init -no_splash -threads $(THREADS) -exit scripts/check_clock_tree.tcl > $(BUILD)/check_clock_tree.log 2>&1; \
+	status=$$?; sed -n '/^clock tree of /,$$p' $(BUILD)/check_clock_tree.log > $(REPORTS)/check_clock_tree.rpt; \
+	if [ -s $(REPORTS)/check_clock_tree.rpt ]; then cat $(REPORTS)/check_clock_tree.rpt; else tail -20 $(BUILD)/check_clock_tree.log; fi; \
+	exit $$status
+
+check_fanout: $(BUILD)/views/$(TOP).v
+	@mkdir -p $(REPORTS)
+	python3 scripts/check_fanout.py --netlist $(ROUTED_NETLIST) --lef $(FLOORPLAN_LEFS) \
+		| tee $(REPORTS)/check_fanout.rpt; exit $${PIPESTATUS[0]}
+
+# Gate-level runs of the routed netlist in the four-state simulator, with the kit's cell models
+$(GATE_SIM)/lvt_cells.v: $(BUILD)/views/$(TOP).v scripts/cell_models.py scripts/gate_netlist.py
+	@mkdir -p $(@D)
+	python3 scripts/cell_models.py --netlist $(ROUTED_NETLIST) --models $(NETLIST_CELL_MODELS) $(SIM_MODELS) --output $@
+GATE_MODELS = $(NETLIST_CELL_MODELS) $(GATE_SIM)/lvt_cells.v
+
+scan_shift: $(BUILD)/views/$(TOP).v $(GATE_SIM)/lvt_cells.v
+	@mkdir -p $(REPORTS)
+	@python3 scripts/scan_shift.py --netlist $(ROUTED_NETLIST) --lef $(FLOORPLAN_LEFS) --report $(REPORTS)/scan_chains.rpt \
+		--output $(GATE_SIM)/scan_shift_tb.sv | tee $(REPORTS)/scan_shift.rpt; exit $${PIPESTATUS[0]}
+	@$(call simulate_netlist,scan_shift_tb,$(GATE_SIM)/scan_shift_tb.sv $(ROUTED_NETLIST) $(SIM_MODELS),$(GATE_MODELS),,$(GATE_SIM)/scan_shift.log); \
+	status=$$?; grep "^chain\|^ERROR" $(GATE_SIM)/scan_shift.log | sed 's/^/      /' | tee -a $(REPORTS)/scan_shift.rpt; \
+	if [ $$status -eq 0 ]; then result=PASS; else result=FAIL; fi; \
+	echo "$$result  shift_simulation: scan_en high, both clocks at 100 MHz, $$(tail -1 $(GATE_SIM)/scan_shift.log)" | tee -a $(REPORTS)/scan_shift.rpt; \
+	exit $$status
+
+reset_x_check: $(BUILD)/views/$(TOP).v $(GATE_SIM)/lvt_cells.v
+	@mkdir -p $(REPORTS)
+	@$(call simulate_netlist,reset_x_tb,tb/reset_x_tb.sv $(ROUTED_NETLIST) $(SIM_MODELS),$(GATE_MODELS),,$(GATE_SIM)/reset_x.log); \
+	status=$$?; if [ $$status -eq 0 ]; then result=PASS; else result=FAIL; fi; \
+	echo "$$result  reset_x: $$(grep "cycles checked" $(GATE_SIM)/reset_x.log), $$(tail -1 $(GATE_SIM)/reset_x.log)" \
+		| tee $(REPORTS)/reset_x_check.rpt; exit $$status
+
+latency_netlist: $(BUILD)/views/$(TOP).v $(GATE_SIM)/lvt_cells.v
+	@mkdir -p $(REPORTS)
+	@$(call simulate_netlist,$(shell python3 scripts/design_sources.py $(DESIGN) bench_top),\
+		$(shell python3 scripts/design_sources.py $(DESIGN) bench_files) $(ROUTED_NETLIST) $(SIM_MODELS),$(GATE_MODELS),\
+		+test=latency +period_ns=$(CLOCK_PERIOD_NS),$(GATE_SIM)/latency.log); \
+	status=$$?; grep "pin to pin" $(GATE_SIM)/latency.log | sed 's/^/      /' | tee $(REPORTS)/latency_netlist.rpt; \
+	if [ $$status -eq 0 ]; then result=PASS; else result=FAIL; fi; \
+	echo "$$result  latency_netlist: +test=latency on the routed netlist, $$(tail -1 $(GATE_SIM)/latency.log)" \
+		| tee -a $(REPORTS)/latency_netlist.rpt; exit $$status
+
+# Every project check after the back end, each with its figures and run time, in one report
+project_checks: backend
+	@rm -f $(REPORTS)/project_checks.rpt; failed=0; \
+	for check in $(PROJECT_CHECKS); do \
+		rm -f $(REPORTS)/$$check.rpt; start=$$(date +%s); \
+		if $(MAKE) --no-print-directory $$check THREADS=$(THREADS) > $(BUILD)/$$check.make.log 2>&1; then result=PASS; \
+		else result=FAIL; failed=$$((failed + 1)); fi; \
+		echo "$$result  $$check ($$(( $$(date +%s) - start )) s)" >> $(REPORTS)/project_checks.rpt; \
+		if [ -s $(REPORTS)/$$check.rpt ]; then grep "^PASS\|^FAIL\|^ERROR\|^      [^ ]" $(REPORTS)/$$check.rpt | sed 's/^/    /'; \
+		else tail -5 $(BUILD)/$$check.make.log | sed 's/^/    /'; fi >> $(REPORTS)/project_checks.rpt; \
+	done; \
+	echo "$$failed of $(words $(PROJECT_CHECKS)) project checks failed" >> $(REPORTS)/project_checks.rpt; \
+	cat $(REPORTS)/project_checks.rpt; [ $$failed -eq 0 ]
+
 ci: check_tests flow check_floorplan vt_share equivalence early
 
 versions:
@@ -156,3 +266,17 @@ clean_flow:
 
 # Clock tree, routing, GDS and hand-off views
 include flow/backend.mk
+
+# Feed points of the drop analysis, from the finished layout and the chip's M8 pitch (integration notes)
+POWER_SOURCES := signoff/$(TOP).power.toml
+power_sources: $(BUILD)/finish.odb
+	python3 scripts/power_sources.py --def $(BUILD)/finish.def --pitch 21.6 --offset 10.8 \
+		--output $(BUILD)/power_sources.toml
+	@cmp -s $(BUILD)/power_sources.toml $(POWER_SOURCES) || \
+		{ echo "$(POWER_SOURCES) differs from the finished layout: copy $(BUILD)/power_sources.toml over it"; exit 1; }
+
+# The whole sign-off of the routed block, then the project's own checks; both must run to the end
+signoff: backend power_sources
+	@signoff run signoff/$(TOP).toml; status=$$?; \
+	$(MAKE) --no-print-directory project_checks; checks=$$?; \
+	echo "sign-off exit $$status, project checks exit $$checks"; [ $$status -eq 0 ] && [ $$checks -eq 0 ]

@@ -9,7 +9,7 @@ Outline and pins
 ----------------
 
 The die is 64.628 x 323.140 um (20,884 um2), five times as high as it is
-wide, with the core inset by 2.16 um on every side. The receive path meets
+wide. The core (60.264 x 318.6 um) is inset by about 2.2 um on every side. The receive path meets
 the north edge and the combiner the south edge, so copies stack north to
 south in the column without a turn.
 

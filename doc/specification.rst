@@ -513,3 +513,55 @@ FIR's shadow history and any history kept as a register file, the page and
 configuration registers, and the ring staging registers. A gated register
 with a synchronous reset takes the reset into its gate enable (enable = load
 or reset), so that the reset acts when no load is decoded.
+
+Floorplan
+---------
+
+The block is a strip, five times as high as it is wide, because the slice
+column puts the receive path against its north edge and the combiner against
+its south edge. The data flows from north to south:
+
+1. input registers and analysis filter,
+2. forward FFT,
+3. the delay line, with its four SRAMs stacked in one column flush with the
+   east core edge (R0, pins facing west into the logic) over the middle of
+   the strip,
+4. beside them the window registers, the FIR histories and the FIR, with the
+   three tap SRAMs on the west core edge (MY, pins facing east) at the height
+   of the FIR's tap registers, and the ring interface and page control next to
+   them,
+5. inverse FFT, synthesis filter and output registers.
+
+The west-edge pins (clocks, resets, strobe and ring) lie outside the tap
+SRAM stack's span, because its obstruction covers M1 to M4 there. Halos of
+1 um around the SRAMs and soft blockages at their pin faces leave room for
+the hold buffers that their inputs need.
+
+The outline is derived from the scan netlist. At RTL freeze (OWN_TAPS = 5,
+the RTL of commit ``79fc1ca``) the standard cells after the scan swap take
+6,872 um2 and the seven SRAMs 3,511 um2 (4 x 16.72 x 42.0 and
+3 x 8.36 x 28.0), 10,384 um2 together. At 54% this needs a core of
+19,229 um2. A die five times as high as it is wide with a 2.16 um margin
+comes out at 64.628 x 323.140 um (20,884 um2). Its rows give a core of
+60.264 x 318.6 um, 19,200 um2, so the starting utilization is 54.08%. These
+figures are fixed from RTL freeze on.
+
+Clocking
+--------
+
+The core clock enters at the west edge near mid-height and is distributed by
+one tree with a trunk along the strip and branches across it. The port
+registers at the north and south ends are held within 30 ps of the mean
+arrival (5% of the period would be 44 ps), so the tree is balanced over the
+whole block. The SRAM clock pins are taken off the tree while it is built and
+then hung on leaf buffers near them, because their large pin capacitance
+would slow a whole leaf. The ring clock has a small tree near the west edge
+for the ring interface and the tap SRAM write ports.
+
+Power
+-----
+
+M1 and M2 rails, M5 and M6 straps over the cells and the SRAMs (whose supply
+pins are on M4), and M7 straps, which are the block's supply pins. M8 and M9
+belong to the chip's grid, and the drop analysis is fed where the chip's M8
+straps cross the block's M7 straps (integration notes).

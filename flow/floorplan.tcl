@@ -35,6 +35,11 @@ set b [expr {-2.0 * $m * ($a + 1)}]
 set c [expr {4.0 * $m * $m - $core_area}]
 set die_width [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
 set die_width [expr {round($die_width * 1000.0 / 4.0) * 4 / 1000.0}]
+# From RTL freeze on the outline is fixed; the derived width is only reported against it
+if {[info exists frozen_die_width]} {
+    puts [format "outline: derived die width %.3f um, frozen %.3f um" $die_width $frozen_die_width]
+    set die_width $frozen_die_width
+}
 set die_height [expr {$a * $die_width}]
 initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 $die_width $die_height] \

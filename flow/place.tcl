@@ -4,6 +4,10 @@ source [file join [file dirname [info script]] setup.tcl]
 load_stage global_place
 
 estimate_parasitics -placement
+
+# A buffer at every data port, so that no port meets logic directly and each port's load and
+# drive are one known cell
+buffer_ports -inputs -outputs
 repair_design
 
 # Setup repair by sizing and buffering before the tree, so that the tree starts from a placement

@@ -36,9 +36,12 @@ global_route -congestion_report_file $build_dir/reports/route_congestion.rpt -ve
 # Repair on the global routes, at both corners
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design
+# Slews grow from the global-route estimate to the extracted wires, so repair keeps a margin
+# under the Liberty limits, and runs again after hold repair for the new buffers' loads
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin 20
+repair_design -slew_margin 10 -cap_margin 10
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/route_congestion_repair.rpt
 check_placement

@@ -14,6 +14,8 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DHL* DLL* SDF* ICG
 
 # Floorplan
 set core_utilization 0.54
+# Die width fixed at RTL freeze from the scan netlist of the frozen RTL; the height is five times it
+set frozen_die_width 64.628
 set macro_halo 1.0
 
 # Routing
