@@ -2,6 +2,10 @@
 include = ["signoff/subband_convolver.limits.toml", "signoff/subband_convolver.power.toml"]
 design = "design.json"
 
+# the layout stage judged: finish, or an earlier one while working (-D layout=place)
+[vars]
+layout = "finish"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
@@ -69,6 +73,20 @@ from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset inputs into reset_sync"
 
+# Registers that the layout flow clones from placed timing, so that no data-path flop drives more
+# than 32 loads. The check of the final netlist against the synthesized one proves every copy; the
+# comparison with the RTL cannot pair the copies and takes what they feed from random runs.
+[[retimed]]
+registers = ["u_analysis.coefficient", "u_delay_line.main_source", "u_delay_line.shadow_source",
+    "u_fft_forward.index_2", "u_fft_forward.index_3", "u_fft_forward.index_4",
+    "u_fft_forward.stage_2_i", "u_fft_forward.stage_2_q",
+    "u_fft_inverse.index_2", "u_fft_inverse.index_4", "u_fft_inverse.index_5",
+    "u_fft_inverse.stage_2_i", "u_fft_inverse.stage_2_q",
+    "u_fir.active", "u_fir.imag_tap_i", "u_fir.imag_tap_q", "u_fir.operand_i", "u_fir.operand_q",
+    "u_fir.real_tap_i", "u_fir.real_tap_q", "u_ring.tap_field", "u_sequencer.index",
+    "u_synthesis.coefficient", "u_tap_store.read_valid"]
+reason = "cloned after placement for fanout, proved by the equiv check against the synthesized netlist"
+
 # The page handshake between the ring side and the core
 [[crossing]]
 scheme = "synchroniser"
@@ -87,5 +105,5 @@ reason = "loaded in the cycle before acknowledge rises and held while it is high
 
 [files]
 synth = "build/flow/synth/subband_convolver.v"
-def = "build/flow/finish.def"
+def = "build/flow/$layout.def"
 gds = "build/flow/subband_convolver.gds"

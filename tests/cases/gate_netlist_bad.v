@@ -1,0 +1,70 @@
+// Faults for the gate-level checks: scan enable tied low in chain 3, out_valid never reset, 34 loads on wide
+module subband_convolver (clk, rst_n, ring_clk, ring_rst_n, in_valid, in_i, in_q, out_valid, out_i, out_q,
+    frame_strobe, ring_in_valid, ring_in_data, ring_out_valid, ring_out_data, scan_en, scan_in, scan_out);
+ input clk, rst_n, ring_clk, ring_rst_n, in_valid, frame_strobe, ring_in_valid, scan_en;
+ input [11:0] in_i;
+ input [11:0] in_q;
+ input [15:0] ring_in_data;
+ input [8:0] scan_in;
+ output out_valid, ring_out_valid;
+ output [13:0] out_i;
+ output [13:0] out_q;
+ output [15:0] ring_out_data;
+ output [8:0] scan_out;
+ wire valid_n, wide_q, wide_b;
+ wire chain0_a;
+ wire chain1_a;
+ wire chain2_a;
+ wire chain3_a;
+ wire chain4_a;
+ wire chain5_a;
+ wire chain6_a;
+ wire chain7_a;
+ wire chain8_a;
+
+ SDFHx1_ASAP7_75t_R chain0_first (.CLK(clk), .D(in_valid), .SE(scan_en), .SI(scan_in[0]), .QN(chain0_a));
+ SDFHx1_ASAP7_75t_R chain0_last (.CLK(clk), .D(in_valid), .SE(scan_en), .SI(chain0_a), .QN(scan_out[0]));
+ SDFHx1_ASAP7_75t_R chain1_first (.CLK(clk), .D(in_valid), .SE(scan_en), .SI(scan_in[1]), .QN(chain1_a));
+ SDFHx1_ASAP7_75t_R chain1_last (.CLK(clk), .D(in_valid), .SE(scan_en), .SI(chain1_a), .QN(scan_out[1]));
+ SDFHx1_ASAP7_75t_R chain2_first (.CLK(clk), .D(in_valid), .SE(scan_en), .SI(scan_in[2]), .QN(chain2_a));
+ SDFHx1_ASAP7_75t_R chain2_last (.CLK(clk), .D(in_valid), .SE(scan_en), .SI(chain2_a), .QN(scan_out[2]));
+ SDFHx1_ASAP7_75t_R chain3_first (.CLK(clk), .D(in_valid), .SE(scan_en), .SI(scan_in[3]), .QN(chain3_a));
+ SDFHx1_ASAP7_75t_R chain3_last (.CLK(clk), .D(in_valid), .SE(1'b0), .SI(chain3_a), .QN(scan_out[3]));
+ SDFHx1_ASAP7_75t_R chain4_first (.CLK(clk), .D(in_valid), .SE(scan_en), .SI(scan_in[4]), .QN(chain4_a));
+ SDFHx1_ASAP7_75t_R chain4_last (.CLK(clk), .D(in_valid), .SE(scan_en), .SI(chain4_a), .QN(scan_out[4]));
+ SDFHx1_ASAP7_75t_R chain5_first (.CLK(clk), .D(in_valid), .SE(scan_en), .SI(scan_in[5]), .QN(chain5_a));
+ SDFHx1_ASAP7_75t_R chain5_last (.CLK(clk), .D(in_valid), .SE(scan_en), .SI(chain5_a), .QN(scan_out[5]));
+ SDFHx1_ASAP7_75t_R chain6_first (.CLK(clk), .D(in_valid), .SE(scan_en), .SI(scan_in[6]), .QN(chain6_a));
+ SDFHx1_ASAP7_75t_R chain6_last (.CLK(clk), .D(in_valid), .SE(scan_en), .SI(chain6_a), .QN(scan_out[6]));
+ SDFHx1_ASAP7_75t_R chain7_first (.CLK(clk), .D(in_valid), .SE(scan_en), .SI(scan_in[7]), .QN(chain7_a));
+ SDFHx1_ASAP7_75t_R chain7_last (.CLK(clk), .D(in_valid), .SE(scan_en), .SI(chain7_a), .QN(scan_out[7]));
+ SDFHx1_ASAP7_75t_R chain8_first (.CLK(ring_clk), .D(in_valid), .SE(scan_en), .SI(scan_in[8]), .QN(chain8_a));
+ SDFHx1_ASAP7_75t_R chain8_last (.CLK(ring_clk), .D(in_valid), .SE(scan_en), .SI(chain8_a), .QN(scan_out[8]));
+
+ DFFHQNx1_ASAP7_75t_R valid (.CLK(clk), .D(valid_n), .QN(valid_n));
+ assign out_valid = valid_n;
+ assign out_i = 14'd0;
+ assign out_q = 14'd0;
+ assign ring_out_valid = 1'b0;
+ assign ring_out_data = 16'd0;
+
+ DFFHQNx1_ASAP7_75t_R wide (.CLK(clk), .D(in_valid), .QN(wide_q));
+ BUFx2_ASAP7_75t_R wide_buffer (.A(wide_q), .Y(wide_b));
+ NAND2xp5_ASAP7_75t_R load0 (.A(wide_q), .B(wide_q), .Y());
+ NAND2xp5_ASAP7_75t_R load1 (.A(wide_q), .B(wide_q), .Y());
+ NAND2xp5_ASAP7_75t_R load2 (.A(wide_q), .B(wide_q), .Y());
+ NAND2xp5_ASAP7_75t_R load3 (.A(wide_q), .B(wide_q), .Y());
+ NAND2xp5_ASAP7_75t_R load4 (.A(wide_q), .B(wide_q), .Y());
+ NAND2xp5_ASAP7_75t_R load5 (.A(wide_q), .B(wide_q), .Y());
+ NAND2xp5_ASAP7_75t_R load6 (.A(wide_q), .B(wide_q), .Y());
+ NAND2xp5_ASAP7_75t_R load7 (.A(wide_q), .B(wide_q), .Y());
+ NAND2xp5_ASAP7_75t_R load8 (.A(wide_q), .B(wide_q), .Y());
+ NAND2xp5_ASAP7_75t_R load9 (.A(wide_b), .B(wide_b), .Y());
+ NAND2xp5_ASAP7_75t_R load10 (.A(wide_b), .B(wide_b), .Y());
+ NAND2xp5_ASAP7_75t_R load11 (.A(wide_b), .B(wide_b), .Y());
+ NAND2xp5_ASAP7_75t_R load12 (.A(wide_b), .B(wide_b), .Y());
+ NAND2xp5_ASAP7_75t_R load13 (.A(wide_b), .B(wide_b), .Y());
+ NAND2xp5_ASAP7_75t_R load14 (.A(wide_b), .B(wide_b), .Y());
+ NAND2xp5_ASAP7_75t_R load15 (.A(wide_b), .B(wide_b), .Y());
+ NAND2xp5_ASAP7_75t_R load16 (.A(wide_b), .B(wide_b), .Y());
+endmodule
