@@ -13,19 +13,19 @@ wide. The core (60.264 x 318.6 um) is inset by about 2.2 um on every side. The r
 the north edge and the combiner the south edge, so copies stack north to
 south in the column without a turn.
 
-============================ ====== ===========================================
-group                        edge   note
-============================ ====== ===========================================
-``in_valid``, ``in_i``,      north  registered at the pin
-``in_q``
-``out_valid``, ``out_i``,    south  registered at the pin
-``out_q``
-``clk``, ``rst_n``,          west   above the tap SRAMs, which block M1 to M4
-``ring_clk``, ``ring_rst_n``,       between 76.5 and 161.5 um from the south
-``frame_strobe``, ring              edge; ``clk`` is near mid-height
-``scan_en``, ``scan_in``,    east
-``scan_out``
-============================ ====== ===========================================
+================================ ====== ==========================================
+group                            edge   note
+================================ ====== ==========================================
+sample input (``in_valid``,      north  registered at the pin
+``in_i``, ``in_q``)
+sample output (``out_valid``,    south  registered at the pin
+``out_i``, ``out_q``)
+clocks, resets, frame strobe     west   north of the tap SRAMs, which block M1 to
+and ring                                M4 between 76.5 and 161.5 um from the
+                                        south edge; ``clk`` is near mid-height
+scan (``scan_en``, ``scan_in``,  east
+``scan_out``)
+================================ ====== ==========================================
 
 Every input and output is timed against the mean clock arrival at the block's
 registers. The budgets are those of the specification: 400 ps into the sample

@@ -503,7 +503,9 @@ Scan and clock gating
 
 Every flop except the two of each reset synchronizer is a scan flop. Chains 0
 to 7 run on ``clk`` and chain 8 on ``ring_clk``, stitched by placement from
-north to south. ``scan_en`` drives the test enable of every clock gate, so
+north to south. A register that the layout flow clones for fanout takes its
+original's scan input, so the copy shifts in parallel with it and is not a
+stage of its own. ``scan_en`` drives the test enable of every clock gate, so
 shift reaches every register. The scan ports are declared in the RTL with the
 outputs tied low until stitching.
 

@@ -5,3 +5,5 @@ sizing_5taps,4a97cdf,synthesis,-84,-16891,,,,9599,synthesis estimate; OWN_TAPS=5
 place_4taps,4a97cdf,detailed placement,11.7,0,,,,9866,SS ideal clocks; die 62.8 x 313.9 um
 place_5taps,79fc1ca,detailed placement,16.0,0,,,,10611,SS ideal clocks; die 64.6 x 323.1 um
 route_5taps,42731d1,finish,18.5,0,0.5,0,0,11162,flow's own extraction; setup SS, hold FF
+signoff_first,245ba8c,sign-off,29.3,0,-1.4,0,0,7557,5 checks failed: crossings; electrical; slack; rtl; record
+signoff_pass,ac97c4b,sign-off,19.6,0,15.8,0,0,7665,SIGNOFF PASS; IR drop 2.59%; power 57.4 mW
