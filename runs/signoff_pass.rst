@@ -59,3 +59,9 @@ power does. No test can tell it apart, and the proof did not finish within
 its time. The SRAM figures rest on typical-only Liberty with a 10% derate
 and are estimates. The drop is the block's own, fed at the chip's M8
 crossings; the chip's drop down to those points comes on top.
+
+The same result came from ``make signoff`` in a clean clone of commit
+``258605e``: it rebuilt the block from the RTL to GDS and the views, ran the
+whole sign-off (``SIGNOFF PASS subband_convolver: 29 passed``, the record
+check now within 2% of ``runs/signoff.csv``) and then the six project
+checks (``0 of 6 project checks failed``), in 23.5 minutes on 8 threads.
