@@ -4,18 +4,7 @@ source [file join [file dirname [info script]] setup.tcl]
 read_cell_views
 
 # Slow and fast corners
-define_corners slow fast
-foreach {corner tag} {slow SS fast FF} {
-    foreach vt $vt_flavors {
-        foreach part {AO_*_211120 INVBUF_*_220122 OA_*_211120 SEQ_*_220123 SIMPLE_*_211120} {
-            set pattern asap7sc7p5t_[string map [list * ${vt}_${tag}_nldm] $part].lib*
-            foreach lib [glob $platform_dir/lib/NLDM/$pattern] { read_liberty -corner $corner $lib }
-        }
-    }
-    read_liberty -corner $corner $platform_dir/lib/NLDM/$delay_ram_master.lib
-    read_liberty -corner $corner $platform_dir/lib/NLDM/$tap_ram_master.lib
-}
-set_dont_use $dont_use_cells
+read_corner_views
 read_db $build_dir/cts.odb
 set ::clock_tree_built 1
 read_constraints $func_sdc

@@ -28,6 +28,24 @@ proc read_timing_views {} {
     set_dont_use $dont_use_cells
 }
 
+# Both corners for the stages from the clock tree on. The SRAMs have a typical view only, which
+# both corners share, and the SDC derates it.
+proc read_corner_views {} {
+    global platform_dir vt_flavors delay_ram_master tap_ram_master dont_use_cells
+    define_corners slow fast
+    foreach {corner tag} {slow SS fast FF} {
+        foreach vt $vt_flavors {
+            foreach part {AO_*_211120 INVBUF_*_220122 OA_*_211120 SEQ_*_220123 SIMPLE_*_211120} {
+                set pattern asap7sc7p5t_[string map [list * ${vt}_${tag}_nldm] $part].lib*
+                foreach lib [glob $platform_dir/lib/NLDM/$pattern] { read_liberty -corner $corner $lib }
+            }
+        }
+        read_liberty -corner $corner $platform_dir/lib/NLDM/$delay_ram_master.lib
+        read_liberty -corner $corner $platform_dir/lib/NLDM/$tap_ram_master.lib
+    }
+    set_dont_use $dont_use_cells
+}
+
 proc load_stage {name} {
     global build_dir func_sdc
     read_timing_views
