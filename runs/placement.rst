@@ -35,8 +35,7 @@ adder into ``u_synthesis.sum_i[27]``:
        15.99   slack (MET)
 
 No RTL change was needed to reach the goal of -45 ps. The flow adds a
-setup-only repair after the electrical repair, without which the first
-trial placement (on a throwaway design of the same size) missed by 68 ps.
+setup-only repair after the electrical repair.
 The floorplan and scan check passed on this placement (die 5:1, 54.08%,
 delay SRAMs R0 on the east edge over the middle, tap SRAMs MY on the west
 edge between 76.5 and 161.5 um, no west pin beside them, clk 4 um from mid

@@ -73,7 +73,15 @@ output_ns = [0.0, 4.0]
 figure = "bench_output_samples_per_cycle"
 min = 1.0
 
-# register stages beyond the bank delay and the programmed delay
+# register stages beyond the bank delay and the programmed delay: at most 40, and frozen at
+# RTL freeze at 33 (latency B + 16 D + P with B = 62, P = 33)
 [[goal]]
 figure = "bench_pipeline_stages"
-max = 40
+min = 33
+max = 33
+
+# outline fixed at RTL freeze: 64.628 x 323.140 um, five times as high as wide, 54% at the start
+[[goal]]
+figure = "die_area_um2"
+min = 20883
+max = 20885
