@@ -26,7 +26,7 @@ export FLOW_THREADS := $(THREADS)
 export SYNTH_NETLIST := $(BUILD)/synth/$(TOP).v
 
 .PHONY: all synth floorplan pdn global_place place flow equivalence early check_floorplan check_tests vt_share bench_sim ring_chain ci clean_flow versions power_sources signoff FORCE
-.PHONY: check_utilization check_clock_tree check_fanout scan_shift reset_x_check latency_netlist project_checks
+.PHONY: check_utilization check_floorplan_final check_clock_tree check_fanout scan_shift reset_x_check latency_netlist project_checks
 .DELETE_ON_ERROR:
 
 all: flow
@@ -106,6 +106,13 @@ check_floorplan: $(BUILD)/place.odb
 		--settings flow/settings.tcl --instances $(BUILD)/instances.tcl --lef $(FLOORPLAN_LEFS) \
 		| tee $(REPORTS)/check_floorplan.rpt; exit $${PIPESTATUS[0]}
 
+# The same targets with the scan chains of the finished layout, where cloned registers have joined them
+check_floorplan_final: $(BUILD)/finish.odb
+	@mkdir -p $(REPORTS)
+	python3 scripts/check_floorplan.py --floorplan $(BUILD)/floorplan.def --placed $(BUILD)/place.def \
+		--final $(BUILD)/finish.def --settings flow/settings.tcl --instances $(BUILD)/instances.tcl --lef $(FLOORPLAN_LEFS) \
+		| tee $(REPORTS)/check_floorplan_final.rpt; exit $${PIPESTATUS[0]}
+
 # The project's checks must each fail on a known bad input
 check_tests:
 	@mkdir -p $(REPORTS)
@@ -117,6 +124,11 @@ check_tests:
 	for item in die_aspect utilization_setting delay_ram_orientation delay_ram_east_edge tap_ram_orientation \
 		macro_halos pin_sides west_pins_clear_of_tap_rams scan_flops scan_chains routing_layer_settings no_shapes_above_m7; do \
 		grep -q "^FAIL  $$item:" $(REPORTS)/check_floorplan_bad.rpt || { echo "floorplan check missed $$item"; exit 1; }; done
+	@python3 scripts/check_floorplan.py --floorplan tests/cases/check_floorplan_bad.def \
+		--placed tests/cases/check_floorplan_bad.def --final tests/cases/check_floorplan_bad.def \
+		--settings tests/cases/check_floorplan_bad_settings.tcl --instances tests/cases/check_floorplan_bad_instances.tcl \
+		--lef $(FLOORPLAN_LEFS) > $(REPORTS)/check_floorplan_final_bad.rpt; \
+	grep -q "^FAIL  scan_chains_final:" $(REPORTS)/check_floorplan_final_bad.rpt || { echo "floorplan check missed scan_chains_final"; exit 1; }
 	@echo "floorplan check fails on the bad input as it should"
 	@if python3 scripts/vt_share.py tests/cases/vt_share_bad.v > $(REPORTS)/vt_share_bad.rpt 2>&1; then \
 		echo "SLVT share check did not fail on a bad input"; exit 1; fi
@@ -149,6 +161,13 @@ check_tests:
 		echo "scan shift simulation did not fail on a bad input"; exit 1; fi; \
 	grep -q "^ERROR chain 3," $(GATE_SIM)/bad/scan_shift.log || { echo "scan shift simulation missed chain 3"; exit 1; }
 	@echo "scan shift simulation fails on the bad input as it should"
+	@sed 's/^endmodule/ SDFHx1_ASAP7_75t_R chain5_copy (.CLK(clk), .D(in_valid), .SE(scan_en), .SI(scan_in[5]), .QN());\n&/' \
+		tests/cases/gate_netlist_bad.v > $(GATE_SIM)/bad/scan_fork.v
+	@if python3 scripts/scan_shift.py --netlist $(GATE_SIM)/bad/scan_fork.v --lef $(FLOORPLAN_LEFS) \
+		--report tests/cases/scan_shift_bad.rpt --output $(GATE_SIM)/bad/scan_fork_tb.sv > $(REPORTS)/scan_fork_bad.rpt 2>&1; then \
+		echo "scan chain trace did not fail on a register shifting beside its original"; exit 1; fi; \
+	grep -q "chain 5 forks at stage 1 into 2 flops" $(REPORTS)/scan_fork_bad.rpt || { cat $(REPORTS)/scan_fork_bad.rpt; echo "scan chain trace missed the fork"; exit 1; }
+	@echo "scan chain trace fails on a register shifting beside its original as it should"
 	@if $(call simulate_netlist,reset_x_tb,tb/reset_x_tb.sv tests/cases/gate_netlist_bad.v,\
 		$(NETLIST_CELL_MODELS) $(GATE_SIM)/bad/lvt_cells.v,,$(GATE_SIM)/bad/reset_x.log) > /dev/null; then \
 		echo "reset check did not fail on a bad input"; exit 1; fi; \
@@ -189,7 +208,7 @@ ring_chain:
 ROUTED_NETLIST = $(BUILD)/views/$(TOP).v
 GATE_SIM := $(BUILD)/gate_sim
 NETLIST_CELL_MODELS = $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_*.v))
-PROJECT_CHECKS := check_utilization check_clock_tree check_fanout scan_shift reset_x_check latency_netlist
+PROJECT_CHECKS := check_utilization check_floorplan_final check_clock_tree check_fanout scan_shift reset_x_check latency_netlist
 
 check_utilization: $(BUILD)/finish.odb
 	@mkdir -p $(REPORTS)
@@ -217,7 +236,7 @@ GATE_MODELS = $(NETLIST_CELL_MODELS) $(GATE_SIM)/lvt_cells.v
 
 scan_shift: $(BUILD)/views/$(TOP).v $(GATE_SIM)/lvt_cells.v
 	@mkdir -p $(REPORTS)
-	@python3 scripts/scan_shift.py --netlist $(ROUTED_NETLIST) --lef $(FLOORPLAN_LEFS) --report $(REPORTS)/scan_chains.rpt \
+	@python3 scripts/scan_shift.py --netlist $(ROUTED_NETLIST) --lef $(FLOORPLAN_LEFS) --report $(REPORTS)/scan_chains_clone.rpt \
 		--output $(GATE_SIM)/scan_shift_tb.sv | tee $(REPORTS)/scan_shift.rpt; exit $${PIPESTATUS[0]}
 	@$(call simulate_netlist,scan_shift_tb,$(GATE_SIM)/scan_shift_tb.sv $(ROUTED_NETLIST) $(SIM_MODELS),$(GATE_MODELS),,$(GATE_SIM)/scan_shift.log); \
 	status=$$?; grep "^chain\|^ERROR" $(GATE_SIM)/scan_shift.log | sed 's/^/      /' | tee -a $(REPORTS)/scan_shift.rpt; \

@@ -1,4 +1,5 @@
-# Register cloning on the placed design, so that no data-path flop drives more than 32 loads
+# Register cloning on the placed design, so that no data-path flop drives more than 32 loads, and
+# the scan chains stitched again over the copies
 
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] scan.tcl]
@@ -37,6 +38,16 @@ proc fanout_tree {net parity} {
         lappend leaves [list bterm $bterm $parity]
     }
     return [list $leaves $repeaters]
+}
+
+# A scan input is a load of its own: after the chains are stitched again every flop drives exactly
+# one, so cloning counts the functional loads against one less than the limit
+proc scan_leaf {leaf} {
+    lassign $leaf kind object
+    expr {$kind eq "iterm" && [[$object getMTerm] getName] eq "SI"}
+}
+proc functional_leaves {leaves} {
+    lmap leaf $leaves { if {[scan_leaf $leaf]} continue; set leaf }
 }
 
 proc leaf_location {leaf} {
@@ -89,14 +100,19 @@ estimate_parasitics -placement
 set report [open $build_dir/reports/clone_fanout.rpt w]
 puts $report [format "before: worst slack %.1f ps, tns %.1f ps" [sta::worst_slack -max] [sta::total_negative_slack -max]]
 
-# Flops over the limit
-proc flops_over {limit} {
+# Flops over the limit, counting every load or only the functional ones against the limit less
+# the one scan load
+proc flops_over {limit {count all}} {
     set found {}
     foreach inst [[ord::get_db_block] getInsts] {
         set output [flop_output $inst]
         if {$output eq "NULL" || [synchronizer_flop $inst]} continue
         lassign [fanout_tree [$output getNet] 0] leaves repeaters
-        if {[llength $leaves] > $limit} { lappend found [list $inst $output $leaves $repeaters] }
+        if {$count eq "functional"} {
+            if {[llength [functional_leaves $leaves]] > $limit - 1} { lappend found [list $inst $output $leaves $repeaters] }
+        } elseif {[llength $leaves] > $limit} {
+            lappend found [list $inst $output $leaves $repeaters]
+        }
     }
     return $found
 }
@@ -138,16 +154,20 @@ proc clone_flop {inst output leaves repeaters limit} {
             if {[$iterm isOutputSignal]} { set data_driver [$iterm getInst] }
         }
     }
+    # Scan inputs stay on the flop until the chains are stitched again
     set shared {}
     foreach leaf $leaves {
         lassign $leaf kind object
-        if {$kind eq "iterm" && ([$object getInst] eq $inst || [$object getInst] eq $data_driver)} {
+        if {[scan_leaf $leaf]} {
+            lappend own_loop $leaf
+        } elseif {$kind eq "iterm" && ([$object getInst] eq $inst || [$object getInst] eq $data_driver)} {
             lappend own_loop $leaf
         } else {
             lappend shared $leaf
         }
     }
-    set groups [split_leaves $shared [expr {max(1, $limit - [llength $own_loop])}]]
+    set room [expr {max(1, $limit - 1 - [llength [functional_leaves $own_loop]])}]
+    set groups [split_leaves $shared $room]
     set centres [lmap group $groups { group_centre $group }]
     lassign [$inst getLocation] flop_x flop_y
     set nearest 0
@@ -206,8 +226,8 @@ proc clone_flop {inst output leaves repeaters limit} {
             $object connect $inverted_net
         }
     }
-    # A copy takes every input of the flop, the scan input too, so that it holds the same value
-    # in shift mode as well. The inputs are joined last, since the flop's own loop may have moved.
+    # A copy takes every input of the flop, the scan input too until the chains are stitched again.
+    # The inputs are joined last, since the flop's own loop may have moved.
     foreach copy $copies_made {
         foreach pin $inputs { [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet] }
     }
@@ -215,22 +235,22 @@ proc clone_flop {inst output leaves repeaters limit} {
     return $copies
 }
 
-# A copy of a flop adds a scan-input load to the flop before it in the chain, so further rounds
-# take any flop that this pushed over the limit
+# Rounds repeat until no flop is left over, since a copy made before may hang on the tree of a
+# later flop
 set inverter_master [[ord::get_db] findMaster INVx2_ASAP7_75t_R]
 set cloned 0
 set copies 0
 proc clone_rounds {} {
     global most_loads cloned copies
     foreach round {1 2 3 4 5 6 7 8} {
-        set candidates [flops_over $most_loads]
+        set candidates [flops_over $most_loads functional]
         if {![llength $candidates]} break
         # Trees are taken afresh, since a copy made before may hang on the tree of a later flop
         foreach candidate $candidates {
             set inst [lindex $candidate 0]
             set output [flop_output $inst]
             lassign [fanout_tree [$output getNet] 0] leaves repeaters
-            if {[llength $leaves] <= $most_loads} continue
+            if {[llength [functional_leaves $leaves]] <= $most_loads - 1} continue
             incr copies [clone_flop $inst $output $leaves $repeaters $most_loads]
             incr cloned
         }
@@ -257,13 +277,20 @@ estimate_parasitics -placement
 
 # Setup repair may move a load between copies of one flop, so a last round takes up any flop that
 # it left over the limit, with electrical repair only
-if {[llength [flops_over $most_loads]]} {
+if {[llength [flops_over $most_loads functional]]} {
     clone_rounds
     repair_design
     detailed_placement
     check_placement
     estimate_parasitics -placement
 }
+# Chains over every flop and copy, then electrical repair of the new scan nets
+restitch_scan_chains $build_dir/reports/scan_chains_clone.rpt
+repair_design
+detailed_placement
+check_placement
+estimate_parasitics -placement
+
 puts $report [format "after: worst slack %.1f ps, tns %.1f ps" [sta::worst_slack -max] [sta::total_negative_slack -max]]
 puts $report "flops cloned $cloned, copies $copies"
 

@@ -105,8 +105,8 @@ proc port_net {block name} {
 
 # Chains of one clock run from north to south in side-by-side columns of equal flop count. Scan
 # flops of ASAP7 have only QN, so every chain inverts.
-proc stitch_scan_chains {report} {
-    global scan_chains scan_in_port scan_out_port
+proc scan_chain_orders {} {
+    global scan_chains
     set block [ord::get_db_block]
     set flops [dict create]
     foreach inst [$block getInsts] {
@@ -116,8 +116,7 @@ proc stitch_scan_chains {report} {
         lassign [$inst getLocation] x y
         dict lappend flops $source [list $inst $x $y]
     }
-    set handle [open $report w]
-    set chain 0
+    set orders {}
     dict for {clock count} $scan_chains {
         if {![dict exists $flops $clock]} { error "no scan flop on $clock" }
         set by_x [lsort -integer -index 1 [dict get $flops $clock]]
@@ -131,28 +130,137 @@ proc stitch_scan_chains {report} {
             while {[first_sync_stage [lindex $order end]]} {
                 set order [linsert [lrange $order 0 end-1] 0 [lindex $order end]]
             }
-            set previous [port_net $block "$scan_in_port\[$chain\]"]
-            foreach inst $order {
-                set si [$inst findITerm SI]
-                $si disconnect
-                $si connect $previous
-                set previous [[$inst findITerm QN] getNet]
-                if {$previous eq "NULL"} {
-                    set previous [odb::dbNet_create $block "[$inst getName]_scan_q"]
-                    [$inst findITerm QN] connect $previous
-                }
-            }
-            set out [$block findBTerm "$scan_out_port\[$chain\]"]
-            set tied [$out getNet]
-            $out disconnect
-            $out connect $previous
-            if {$tied ne "NULL"} { remove_idle_driver $tied }
-            puts $handle "chain $chain clock $clock flops [llength $order] first [[lindex $order 0] getName] last [[lindex $order end] getName]"
-            incr chain
+            lappend orders [list $clock $order]
         }
+    }
+    return $orders
+}
+
+# Each flop's SI joins the QN net of the one before it, from the head net on
+proc link_scan_chain {block order head} {
+    set previous $head
+    foreach inst $order {
+        set si [$inst findITerm SI]
+        $si disconnect
+        $si connect $previous
+        set previous [[$inst findITerm QN] getNet]
+        if {$previous eq "NULL"} {
+            set previous [odb::dbNet_create $block "[$inst getName]_scan_q"]
+            [$inst findITerm QN] connect $previous
+        }
+    }
+    return $previous
+}
+
+proc stitch_scan_chains {report} {
+    global scan_in_port scan_out_port
+    set block [ord::get_db_block]
+    set handle [open $report w]
+    set chain 0
+    foreach item [scan_chain_orders] {
+        lassign $item clock order
+        set previous [link_scan_chain $block $order [port_net $block "$scan_in_port\[$chain\]"]]
+        set out [$block findBTerm "$scan_out_port\[$chain\]"]
+        set tied [$out getNet]
+        $out disconnect
+        $out connect $previous
+        if {$tied ne "NULL"} { remove_idle_driver $tied }
+        puts $handle "chain $chain clock $clock flops [llength $order] first [[lindex $order 0] getName] last [[lindex $order end] getName]"
+        incr chain
     }
     close $handle
     puts "scan stitch: $chain chains"
+}
+
+proc buffer_cell {inst} {
+    regexp {^(BUF|HB)} [[$inst getMaster] getName]
+}
+
+# The net behind a scan input port and the port buffers that repair put after it
+proc scan_head_net {block port} {
+    set net [[$block findBTerm $port] getNet]
+    if {$net eq "NULL"} { error "scan input $port is not connected" }
+    while {1} {
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} { lappend loads $iterm }
+        }
+        if {[llength $loads] != 1} break
+        set inst [[lindex $loads 0] getInst]
+        if {![buffer_cell $inst] || [[$inst findITerm Y] getNet] eq "NULL"} break
+        set net [[$inst findITerm Y] getNet]
+    }
+    return $net
+}
+
+# The pin that the chain's last QN must drive: the input of the buffer chain ahead of a scan
+# output port, or the port itself
+proc scan_tail_pin {block port} {
+    set bterm [$block findBTerm $port]
+    set net [$bterm getNet]
+    if {$net eq "NULL"} { return [list bterm $bterm] }
+    set pin [list bterm $bterm]
+    while {1} {
+        set loads 0
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm } else { incr loads }
+        }
+        incr loads [llength [$net getBTerms]]
+        if {$driver eq "" || $loads != 1 || ![buffer_cell [$driver getInst]]} break
+        set input [[$driver getInst] findITerm A]
+        set pin [list iterm $input]
+        set net [$input getNet]
+        if {$net eq "NULL"} break
+    }
+    return $pin
+}
+
+# Repeaters whose output no longer reaches anything go, with their nets
+proc remove_idle_repeaters {} {
+    set block [ord::get_db_block]
+    set removed 0
+    set changed 1
+    while {$changed} {
+        set changed 0
+        foreach inst [$block getInsts] {
+            if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} continue
+            set output [$inst findITerm Y]
+            set net [$output getNet]
+            if {$net ne "NULL" && ([llength [$net getBTerms]] > 0 || [llength [$net getITerms]] > 1)} continue
+            set input_net [[$inst findITerm A] getNet]
+            odb::dbInst_destroy $inst
+            if {$net ne "NULL"} { odb::dbNet_destroy $net }
+            if {$input_net ne "NULL" && [llength [$input_net getITerms]] == 0 && [llength [$input_net getBTerms]] == 0} {
+                odb::dbNet_destroy $input_net
+            }
+            incr removed
+            set changed 1
+        }
+    }
+    return $removed
+}
+
+# Chains are stitched again once registers have been cloned, so that every copy is a chain stage
+# of its own. The port buffers at both ends stay.
+proc restitch_scan_chains {report} {
+    global scan_in_port scan_out_port
+    set block [ord::get_db_block]
+    set handle [open $report w]
+    set chain 0
+    foreach item [scan_chain_orders] {
+        lassign $item clock order
+        set head [scan_head_net $block "$scan_in_port\[$chain\]"]
+        lassign [scan_tail_pin $block "$scan_out_port\[$chain\]"] kind tail
+        set previous [link_scan_chain $block $order $head]
+        $tail disconnect
+        $tail connect $previous
+        puts $handle "chain $chain clock $clock flops [llength $order] first [[lindex $order 0] getName] last [[lindex $order end] getName]"
+        incr chain
+    }
+    close $handle
+    set removed [remove_idle_repeaters]
+    puts "scan restitch: $chain chains, $removed idle repeaters removed"
 }
 
 # The tie cell that held a scan output low goes once nothing reads it

@@ -257,11 +257,11 @@ def clock_source(design, instance, pin="CLK"):
     return None
 
 
-def check_scan(report, design, instances):
+def check_scan(report, design, instances, suffix=""):
     scan_flops = {name for name, c in design.components.items() if c["master"].startswith("SDFH")}
     plain = [name for name, c in design.components.items() if c["master"].startswith("DFF")
              and not any(f"{reset}." in name for reset in instances.get("reset_sync_instances", []))]
-    report.item("scan_flops", scan_flops and not plain, f"{len(scan_flops)} scan flops, {len(plain)} plain flops outside reset synchronizers {plain[:3]}")
+    report.item(f"scan_flops{suffix}", scan_flops and not plain, f"{len(scan_flops)} scan flops, {len(plain)} plain flops outside reset synchronizers {plain[:3]}")
     readers = {}
     for net, connections in design.nets.items():
         for instance, pin in connections:
@@ -329,7 +329,7 @@ def check_scan(report, design, instances):
     missing = scan_flops - seen
     if missing:
         problems.append(f"{len(missing)} scan flops on no chain, such as {sorted(missing)[:2]}")
-    report.item("scan_chains", not problems, f"{len(CHAIN_CLOCKS)} chains, {len(seen)} of {len(scan_flops)} scan flops {problems[:4]}")
+    report.item(f"scan_chains{suffix}", not problems, f"{len(CHAIN_CLOCKS)} chains, {len(seen)} of {len(scan_flops)} scan flops {problems[:4]}")
 
 
 def check_layers(report, design, settings):
@@ -359,13 +359,16 @@ def main():
     parser.add_argument("--settings", required=True, help="the flow's settings.tcl")
     parser.add_argument("--instances", required=True, help="synchronizer instances written by make")
     parser.add_argument("--lef", nargs="+", required=True, help="cell and macro LEF files")
+    parser.add_argument("--final", help="DEF of the finished layout, whose scan chains are checked as well")
     args = parser.parse_args()
     MACRO_SIZES.update(lef_sizes(args.lef))
     settings = read_settings(args.settings)
     instances = read_instances(args.instances)
     floorplan = Design(args.floorplan)
     placed = Design(args.placed)
-    unknown = {c["master"] for c in list(placed.components.values()) + list(floorplan.components.values())} - set(MACRO_SIZES)
+    final = Design(args.final) if args.final else None
+    designs = [floorplan, placed] + ([final] if final else [])
+    unknown = {c["master"] for design in designs for c in design.components.values()} - set(MACRO_SIZES)
     if unknown:
         sys.exit(f"no LEF size for {sorted(unknown)[:5]}")
     report = Report()
@@ -374,6 +377,8 @@ def main():
     check_pins(report, placed)
     check_scan(report, placed, instances)
     check_layers(report, placed, settings)
+    if final:
+        check_scan(report, final, instances, "_final")
     print(f"{report.failures} failed")
     sys.exit(1 if report.failures else 0)
 

@@ -21,9 +21,9 @@ def read_report(path):
     return chains
 
 
-# Stages of one chain. Copies made by register cloning share the scan input of their original, so a
-# stage can hold several flops with the same value. Each flop carries the parity of its value
-# against scan_in; an SDFH flop has QN alone, so every stage inverts.
+# Stages of one chain, each exactly one flop: a register copy made by cloning must be a stage of its
+# own, never shift beside its original. Each flop carries the parity of its value against scan_in;
+# an SDFH flop has QN alone, so every stage inverts.
 def trace(design, index):
     port_in, port_out = f"scan_in[{index}]", f"scan_out[{index}]"
     if port_in not in design.netlist.ports or port_out not in design.netlist.ports:
@@ -49,6 +49,8 @@ def trace(design, index):
             return stages, out_parity, seen
         if not stage:
             raise ValueError(f"chain {index} breaks after {stages} stages")
+        if len(stage) > 1:
+            raise ValueError(f"chain {index} forks at stage {stages + 1} into {len(stage)} flops, such as {sorted(stage)[:2]}")
         if seen & set(stage):
             raise ValueError(f"chain {index} loops at stage {stages + 1}")
         seen.update(stage)
@@ -177,7 +179,7 @@ def main():
         passed = stages == reported
         failures += not passed
         print(f"{'PASS' if passed else 'FAIL'}  chain_{index}: {stages} stages on {clock} in the netlist, "
-              f"{reported} in the scan report, {len(flops)} flops with copies, "
+              f"{reported} in the scan report, "
               f"scan_out {'inverted' if parity else 'equal'} to scan_in")
         lengths.append(stages)
         inverted.append(parity)
