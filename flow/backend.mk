@@ -5,8 +5,9 @@ PYTHON_EXE ?= python3
 VIEWS := $(BUILD)/views
 GDS := $(BUILD)/$(TOP).gds
 PICTURE := $(BUILD)/$(TOP).png
+UNIT_PICTURE := $(BUILD)/$(TOP)_units.png
 
-.PHONY: clone cts route finish gds views picture backend
+.PHONY: clone cts route finish gds views picture unit_picture backend
 
 # Layout stages after placement
 $(eval $(call layout_stage,clone,$(call stamps,$(BUILD)/place.odb $(BUILD)/instances.tcl),flow/scan.tcl))
@@ -50,8 +51,32 @@ $(PICTURE): $(call stamps,$(BUILD)/finish.def scripts/layout_picture.tcl)
 		openroad -no_init -no_splash -exit scripts/layout_picture.tcl > $(BUILD)/picture.log 2>&1 \
 		|| { tail -20 $(BUILD)/picture.log; exit 1; }
 
+# Picture of the placed cells coloured by top-level unit
+unit_picture: $(UNIT_PICTURE)
+$(UNIT_PICTURE): $(call stamps,$(BUILD)/finish.def scripts/unit_picture.py)
+	@echo "unit picture of $(TOP)"
+	@$(PYTHON_EXE) scripts/unit_picture.py --def $(BUILD)/finish.def --lef $(FLOORPLAN_LEFS) --output $@ \
+		> $(BUILD)/unit_picture.log 2>&1 || { tail -20 $(BUILD)/unit_picture.log; exit 1; }
+
 # Figures of the back-end stages in one file
-backend: finish gds views picture
+backend: finish gds views picture unit_picture
 	@for stage in clone cts route finish; do cat $(REPORTS)/$$stage.rpt; done > $(REPORTS)/backend.rpt
 	@cat $(REPORTS)/finish_figures.rpt >> $(REPORTS)/backend.rpt
 	@cat $(REPORTS)/backend.rpt
+
+# Figures of the integration notes, regenerated from this build's views and reports; the committed
+# copy must match them. The chains are read from the report written when cloned registers joined them.
+.PHONY: handoff_figures handoff
+HANDOFF_FIGURES := doc/handoff_figures.rst
+handoff_figures: $(BUILD)/finish.odb $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP)_slow.lib $(VIEWS)/$(TOP)_fast.lib check_clock_tree
+	$(PYTHON_EXE) scripts/handoff_figures.py --slow-lib $(VIEWS)/$(TOP)_slow.lib --fast-lib $(VIEWS)/$(TOP)_fast.lib \
+		--lef $(VIEWS)/$(TOP).lef --sdc $(VIEWS)/$(TOP).sdc --clock-tree $(REPORTS)/check_clock_tree.rpt \
+		--scan-chains $(REPORTS)/scan_chains_clone.rpt --output $(BUILD)/handoff_figures.rst
+	@diff -u $(HANDOFF_FIGURES) $(BUILD)/handoff_figures.rst | head -40; \
+	cmp -s $(BUILD)/handoff_figures.rst $(HANDOFF_FIGURES) || \
+		{ echo "$(HANDOFF_FIGURES) differs from the build: copy $(BUILD)/handoff_figures.rst over it"; exit 1; }
+
+# Everything handed to chip integration
+handoff: gds views handoff_figures
+	@ls -l $(GDS) $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP)_slow.lib $(VIEWS)/$(TOP)_fast.lib \
+		$(VIEWS)/$(TOP).v $(VIEWS)/$(TOP).spef $(VIEWS)/$(TOP).sdc
