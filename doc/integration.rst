@@ -1,67 +1,336 @@
 Integration notes
 =================
 
-These notes are for the chip team that places sixteen copies of the subband
-convolver in the slice column. The block is one flat level with no
-partition of its own.
+The emulator die carries sixteen copies of the subband convolver, one for
+each link, side by side in the slice column. Every copy spans the column's
+height. Its north edge meets the receive path and its south edge the
+combiner, which is why the block is a strip five times as high as it is
+wide. The block is one flat level with no partition of its own, and every
+copy is the same macro with the same views.
+
+Figures that come from the layout (pin positions, clock insertion, port
+timing of the models and scan chain lengths) are generated from the build
+and collected under Figures of the build at the end. The text below refers
+to those tables by name.
 
 Outline and pins
 ----------------
 
-The die is 64.628 x 323.140 um (20,884 um2), five times as high as it is
-wide. The core (60.264 x 318.6 um) is inset by about 2.2 um on every side. The receive path meets
-the north edge and the combiner the south edge, so copies stack north to
-south in the column without a turn.
+The die is 64.628 x 323.140 um, and the core inside it 60.264 x 318.6 um
+(specification, Floorplan). The outline is fixed, so it does not change
+with a new layout.
 
-================================ ====== ==========================================
-group                            edge   note
-================================ ====== ==========================================
-sample input (``in_valid``,      north  registered at the pin
-``in_i``, ``in_q``)
-sample output (``out_valid``,    south  registered at the pin
-``out_i``, ``out_q``)
-clocks, resets, frame strobe     west   north of the tap SRAMs, which block M1 to
-and ring                                M4 between 76.5 and 161.5 um from the
-                                        south edge; ``clk`` is near mid-height
-scan (``scan_en``, ``scan_in``,  east
-``scan_out``)
-================================ ====== ==========================================
+The floorplan puts the pins by interface:
 
-Every input and output is timed against the mean clock arrival at the block's
-registers. The budgets are those of the specification: 400 ps into the sample
-input, 490 ps into the frame strobe and 355 ps out of the sample output at
-889 ps, and 4.0 ns each way on the ring at 10 ns.
+- The sample input is on the north edge and the sample output on the south
+  edge, both on M5.
+- Clocks, resets, the frame strobe and the ring are on the west edge, on
+  M4, in a 40 um window that starts 4 um above mid-height with ``clk``
+  nearest the middle. The window lies north of the tap SRAM column, whose
+  obstruction covers M1 to M4 along the west edge below mid-height.
+- The scan ports are on the east edge, on M4. ``scan_en`` and ``scan_in``
+  are north of the delay SRAM column and ``scan_out`` south of it.
 
-Clocks, strobe and ring
+The exact positions are in the table Pins of the abstract. The ports
+themselves are described in the interface specification (Ports).
+
+Placement in the column
 -----------------------
 
-``clk`` and ``ring_clk`` are asynchronous. The frame strobe must reach all
-sixteen slices in the same ``clk`` cycle, and later strobes must come a
-multiple of 16 cycles after the first one after reset. The timing block
-issues a strobe that applies a swap only after firmware has read ``armed``
-from every slice (interface specification, Swap sequence).
+Copies are numbered 0 to 15 from west to east. All of them sit at the same
+height, so their north and south edges form the column's edges.
 
-The ring runs from the first slice's ``ring_in`` to the last slice's
-``ring_out``. A word spends one ring cycle in each slice, so a packet for
-slice 15 arrives 15 cycles after the first slice sees it, and a read reply
-from slice ``s`` leaves the last slice ``16 - s`` cycles after the read
-reached slice ``s``.
+Orientation
+~~~~~~~~~~~
+
+Only R0 and MY keep the sample input facing the receive path. We place
+every copy in R0, and we advise against mirrored pairs (R0 and MY in turn)
+for three reasons:
+
+1. In R0 every copy shows the receive path and the combiner the same pin
+   pattern, at the same offset from its west edge and in the same bit order.
+   A mirrored copy reverses the order of its 25 input and 29 output pins
+   along the edge, so the receive path and the combiner would need mirrored
+   connections on every second link.
+2. In R0 each channel holds the west pins of one copy and the scan pins of
+   its west neighbour. These lie at different heights (west pins just
+   above mid-height, scan pins above and below the delay SRAM column), so
+   each stretch of channel serves one group of pins. Mirrored pairs would
+   bring the west pins of two copies, 78 pins, into the same stretch of one
+   channel and leave the next channel with scan pins only.
+3. In R0 the tap register files of one copy face the delay SRAMs of its
+   neighbour across every channel. Mirrored pairs would put the delay SRAM
+   columns of two copies back to back, eight ``fakeram_256x64`` macros
+   drawing from the same stretch of the chip's straps.
+
+The cost is in the ring. Both ring ports of a copy are on its west edge, so
+in R0 every hop from one copy's ``ring_out`` to the next one's ``ring_in``
+crosses one copy. Mirrored pairs would keep 7 of the 15 hops inside a
+channel but make the other 8 cross two copies. A hop of one pitch is short
+against the ring's 10 ns cycle (Ring below), so the equal hops cost
+nothing.
+
+Channels and column width
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The abstract obstructs M1 to M7 over the whole block, and M8 and M9 carry
+the chip's grid. The chip therefore reaches the pins from the channels
+between copies, and its wires cross a copy only on M8 (east to west)
+between two straps of the grid, or on M9 (north to south) between its
+straps. A channel needs room for:
+
+- the via stacks from the pins on M4 up to M8. We allow one M7 track
+  (0.064 um) for each of the 39 west pins, 2.5 um in all. The 19 scan pins
+  of the neighbour lie at other heights and need no extra width.
+- a strip of the chip's cells two ``BUFx4`` wide (0.8 um): the leaf drivers
+  of ``clk``, ``ring_clk`` and the strobe, and the drivers and buffers of
+  the ring and scan pins (Port timing below).
+- 0.3 um of clearance along each block edge.
+
+That is 3.9 um. We round the channel up to 4.492 um, so that the slice pitch
+is 69.120 um, 40 times 1.728 um. 1.728 um is the least common
+multiple of the site width (0.054 um) and the pitches of the vertical
+routing layers M1 and M3 (0.036 um), M5 (0.048 um) and M7 (0.064 um), so
+every copy lands on the chip's sites and tracks exactly like copy 0. With a
+channel on the west side of every copy and one east of copy 15, the column
+is
+
+``16 x 64.628 + 17 x 4.492 = 1,110.412 um``
+
+wide and 323.140 um high. The column's south edge must sit on the chip's
+row and horizontal track grid, which serves all sixteen copies at once
+because they share it.
+
+Clocks, strobe and sample buses
+-------------------------------
+
+``clk`` and ``ring_clk`` are asynchronous to each other. Each copy has its
+own tree for each clock, and the chip's trees end at the sixteen ``clk``
+and sixteen ``ring_clk`` pins. In R0 these pins are at the same height,
+one pitch apart, so the chip can build each tree as a balanced binary tree
+along the column (four levels for sixteen leaves) with the same leaf driver
+and stub in the channel of every copy.
+
+Every budget of the block counts from the mean clock arrival at its own
+registers, not from its clock pin. The table Clock insertion gives that
+arrival (insertion delay from the pin) at SS and FF, together with the
+models' clock tree path, which the chip's tree builder and timer read from
+the Liberty views. The chip's tree must therefore balance each copy's
+registers, that is the pin plus the insertion delay, against the chip's own
+registers that talk to the copies:
+
+- the timing block's strobe register,
+- the receive path's output registers (sample input),
+- the combiner's input registers (sample output),
+- the register ring's master, which drives copy 0 and reads copy 15.
+
+Any skew that remains, between copies or against those registers, counts
+against the port budgets of the specification. The insertion differs by
+corner, so the balance must hold at SS and at FF. A balance built from
+cells follows the block's tree across corners much better than one built
+from wire.
+
+The frame strobe must reach all sixteen copies in the same ``clk`` cycle.
+At SS it must arrive within its budget after the register edge (Port
+timing), and at FF not before that edge (a minimum input delay of 0). A copy that took the
+strobe one cycle late would set its block phase one cycle off from the
+others, and every later strobe on that copy would be off its grid and
+ignored. We suggest a tree of the same shape as the clock's, from one
+register in the timing block to a ``BUFx4`` next to each strobe pin. If the
+way across the die does not fit in the budget, the chip can add a register
+stage near the column for all copies at once, with the strobe issued one
+cycle earlier.
+
+The sample buses behave alike. A sample that enters all copies in the same
+cycle leaves them all in the same cycle, since the latency is the same on
+every copy (Latency below). The chip's paths from the receive path and to
+the combiner must keep that, so a pipeline stage that one link needs goes
+into all sixteen.
+
+Port timing
+-----------
+
+The block is signed off with every input driven by a ``BUFx4_ASAP7_75t_R``
+and every output loaded with 4 fF. The chip should keep to that: a
+``BUFx4`` or stronger next to each input pin, and a buffer next to each
+output pin, so that the block never drives a channel's wire itself. The
+Liberty views cover other transitions and loads, and the chip's timing
+with them decides in the end.
+
+The budgets are those of the specification:
+
+=================== ======== ======================= ========================
+ports               clock    input delay, max / min  output delay, max / min
+=================== ======== ======================= ========================
+sample input        clk      400 / 0 ps
+frame strobe        clk      490 / 0 ps
+sample output       clk                              355 / 0 ps
+ring                ring_clk 4.0 / 0 ns              4.0 / 0 ns
+scan, chains 0 to 7 clk      40% of the period / 0   40% of the period / 0
+scan, chain 8       ring_clk 40% of the period / 0   40% of the period / 0
+=================== ======== ======================= ========================
+
+The tables Inputs and Outputs give, for each port group at SS and FF, the
+setup and hold times and the clock to output delays of the models, the same
+figures counted from the register edge, and the margin that the models
+leave beyond each budget. The models are written in the functional mode,
+so the scan rows are held to 40% of 889 ps there. In shift both clocks run
+at 10 ns and the scan budgets grow with the period.
+
+Ring
+~~~~
+
+The ring runs from the ring master into copy 0, from each copy's
+``ring_out`` to the next copy's ``ring_in``, and from copy 15 back to the
+master. The hop count of a packet is the position of the copy in this
+chain (interface, Addressing and forwarding). A word spends one
+``ring_clk`` cycle in each copy.
+
+In R0 a hop leaves copy ``s`` in the channel west of it, climbs to M8,
+crosses copy ``s`` between two straps at the height of the ring pins, and
+comes down in the channel west of copy ``s + 1``. That is 17 wires of about
+one pitch (69 um) each. The table Ring hop gives the time that the next
+copy's input budget leaves for this wire and for the ``ring_clk``
+skew between the two copies, and the skew that hold allows when the wire
+adds nothing. The ring needs no hold buffers as long as the ``ring_clk``
+skew between neighbouring copies stays below that hold figure.
+
+Resets
+------
+
+``rst_n`` and ``ring_rst_n`` are asynchronous and active low. Each copy
+synchronizes each of them with two flops of its own clock, and a domain
+leaves reset on the second rising edge of its clock after the pin rises
+(specification, Resets alone). The block's constraints bound the path from
+each reset pin to one period of its clock, so the models carry a setup arc
+for it and no hold arc. Both clocks must run while a reset is released.
+
+At power-up both resets are asserted and then released, in either order.
+If ``ring_rst_n`` is released first, the ring side's own query waits until
+the core leaves reset, which then answers it with no active page. If
+``rst_n`` comes first, the query finds the core idle. Both end in the same
+state. After that:
+
+1. Firmware reads STATUS from all sixteen copies until ``recovering`` is
+   low on every one.
+2. The timing block issues the first frame strobe at least four ``clk``
+   cycles after ``rst_n`` has risen at every copy. Copies may see the
+   release one cycle apart, and the extra cycles let all of them take the
+   same strobe as their first.
+3. Every later strobe comes a multiple of 16 cycles after that one.
+
+A copy may be reset alone. After a core reset of one copy, the next strobe
+on the grid realigns it with the others, and its output is zero with
+``out_valid`` low until it has flushed. A ring reset of one copy stops the
+ring at that copy while it lasts. Packets to the copies after it, and
+replies from the copies before it, are lost or cut short, and firmware must
+send them again.
+
+Scan
+----
+
+Each copy has nine scan chains: chains 0 to 7 on ``clk`` and chain 8 on
+``ring_clk``, each from ``scan_in[k]`` to ``scan_out[k]``. The table Scan
+chains gives their lengths. Every stage is a scan flop with an inverting
+output, so the polarity of a chain follows its length. In shift
+(``scan_en`` high) both clocks run at 100 MHz.
+
+The chip can drive ``scan_en`` of all copies from one buffer tree. It has no
+timing arc in the models because the block's constraints treat it as a
+constant of each mode, so the chip must let it settle before the first
+shift or capture edge.
+
+The chip may join chain ``k`` of all sixteen copies in series or bring the
+chains out separately. In R0 a series link runs from ``scan_out[k]`` of
+copy ``s``, south of the delay SRAMs in the channel east of copy ``s``,
+across copy ``s + 1`` on M8, and north in the next channel to
+``scan_in[k]`` of copy ``s + 1``. Shift at 100 MHz leaves plenty of time for
+that wire. For hold, the earliest change of the scan outputs after the
+register edge at FF (table Outputs) is the ``clk`` skew that such a link
+allows with no wire delay.
+
+Latency
+-------
+
+The latency from the input pins to the output pins is
+
+``L = B + 16 D + P``, with ``B = 62`` and ``P = 33``
+
+cycles, where D is the bulk delay of the active page (specification,
+Latency). It is 95 cycles at D = 0 and 2,127 cycles at D = 127. It is the
+same on every copy and is checked on the RTL and on the routed netlist, so
+links with the same D stay aligned to the sample.
 
 Power
 -----
 
-The block's grid has M1 and M2 rails, M5 and M6 straps (also over the SRAMs,
-whose supply pins are on M4) and M7 straps that are its supply pins: six
-VDD and six VSS straps, 0.544 um wide, running north to south on a 10.8 um
-pitch. M8 and M9 are left to the chip's grid. The chip's M8 straps run east
-to west over the block, one VDD and one VSS strap every 21.6 um, the first
-VDD strap 10.8 um above the block's south edge and each VSS strap 10.8 um
-above a VDD strap. The block's drop analysis feeds every crossing of an M8
-strap with an M7 strap of the same net (90 VDD and 84 VSS points, listed in
-``signoff/subband_convolver.power.toml``, which ``scripts/power_sources.py``
-writes from the finished layout). The chip's own drop from the bumps to
-these points comes on top of the block's, and the 3% budget a rail is
-shared between the two levels.
+The block's grid has M1 and M2 rails, M5 and M6 straps (also over the
+SRAMs, whose supply pins are on M4), and M7 straps that are its supply
+pins. The M7 straps are 0.544 um wide and run north to south, VDD and VSS
+in pairs on a 10.8 um pitch. M8 and M9 are left to the chip's grid.
 
-The SRAM power in the analysis is the specification's: 2.0 mW for each
-``fakeram_256x64`` and 1.2 mW for each ``fakeregfile_64x64``.
+The chip's M8 straps run east to west over the column, one VDD and one VSS
+strap every 21.6 um. The first VDD strap is 10.8 um above the block's south
+edge, and each VSS strap is 10.8 um above a VDD strap. Since all copies sit
+at the same height, the same straps serve every copy. The block's drop
+analysis feeds every crossing of an M8 strap with an M7 strap of the same
+net. The feed points are listed in ``signoff/subband_convolver.power.toml``,
+which ``make power_sources`` checks against the finished layout. The chip's
+own drop from the bumps to these points comes on top of the block's, and
+the 3% budget of a rail is shared between the two levels. The block's own
+share is in the record of its sign-off run (Sign-off of the routed block).
+
+One copy draws 57.4 mW on the testbench's workload, in the sign-off run of
+commit ``ac97c4b``, so sixteen copies draw 918.4 mW. Of the 57.4 mW,
+34.5 mW are the SRAMs', whose views are typical only, so that part is an
+estimate. The drop analysis takes the SRAMs at 2.0 mW for each
+``fakeram_256x64`` and 1.2 mW for each ``fakeregfile_64x64``, so the
+block's drop is an estimate as well.
+
+Hand-off
+--------
+
+``make handoff`` builds every view under ``build/flow`` and checks the
+figures of these notes against the build. The views are build files and
+are never committed.
+
+=============== ==================== ===================================== ======================================
+view            make target          contents                              rests on
+=============== ==================== ===================================== ======================================
+GDS             ``gds``              ``subband_convolver.gds``: the        the kit's cell layouts. The SRAM cells
+                                     finished layout with the cells'       are empty, since the kit has no layout
+                                     layout merged in                      of them, and the chip must fill them
+LEF             ``views``            ``views/subband_convolver.lef``:      the finished layout
+                                     outline, pins, obstructions on M1 to
+                                     M7, VDD and VSS as M7 pins, nothing
+                                     on M8 or M9
+Liberty, SS     ``views``            ``views/subband_convolver_slow.lib``: the SPEF below, and the SRAMs'
+                                     timing model of the functional mode   typical-only views with a 10% derate,
+                                     at 0.63 V, 100 C                      which make paths through the SRAMs
+                                                                           estimates
+Liberty, FF     ``views``            ``views/subband_convolver_fast.lib``: as at SS
+                                     the same at 0.77 V, 0 C
+routed netlist  ``views``            ``views/subband_convolver.v``,        the finished layout
+                                     without fillers and tap cells
+SPEF            ``views``            ``views/subband_convolver.spef``,     the kit's extraction rules
+                                     parasitics of the finished layout
+SDC             ``views``            ``views/subband_convolver.sdc``,      ``constraints/func.sdc`` and
+                                     functional constraints as the clock   ``constraints/common.sdc``. Shift is
+                                     trees left them                       in ``constraints/shift.sdc``
+figures         ``handoff_figures``  the tables below, regenerated and     the views, the clock tree report and
+                                     compared with                         the scan chain report
+                                     ``doc/handoff_figures.rst``
+=============== ==================== ===================================== ======================================
+
+Timing through the SRAMs, the power and the drop rest on the SRAMs'
+typical-only views and are estimates.
+
+The specification (Subband convolver specification) and the interface
+specification (Subband convolver interface) go with the views, together
+with the reference model ``model/subband_model.py``, which implements the
+arithmetic and the swap rules of the specification bit for bit.
+
+Figures of the build
+--------------------
+
+.. include:: handoff_figures.rst
