@@ -25,7 +25,7 @@ export FLOW_BUILD := $(BUILD)
 export FLOW_THREADS := $(THREADS)
 export SYNTH_NETLIST := $(BUILD)/synth/$(TOP).v
 
-.PHONY: all synth floorplan pdn global_place place flow equivalence early check_floorplan check_tests vt_share bench_sim ring_chain ci clean_flow versions power_sources signoff FORCE
+.PHONY: all synth floorplan pdn global_place place flow equivalence early check_floorplan check_tests vt_share bench_sim shadow_hold ring_chain ci clean_flow versions power_sources signoff FORCE
 .PHONY: check_utilization check_floorplan_final check_clock_tree check_fanout scan_shift reset_x_check latency_netlist project_checks
 .DELETE_ON_ERROR:
 
@@ -178,6 +178,17 @@ check_tests:
 		$(NETLIST_CELL_MODELS) $(GATE_SIM)/bad/lvt_cells.v,+test=latency +period_ns=$(CLOCK_PERIOD_NS),\
 		$(GATE_SIM)/bad/latency.log) > /dev/null; then echo "netlist latency run did not fail on a bad input"; exit 1; fi
 	@echo "netlist latency run fails on the bad input as it should"
+	@rm -rf $(SIM)/shadow_bad && mkdir -p $(SIM)/shadow_bad && cp -r rtl $(SIM)/shadow_bad/
+	@sed -i "s/fir_shadow_write <= swap_active.*;/fir_shadow_write <= 1'b1;/" $(SIM)/shadow_bad/rtl/sequencer.sv
+	@if cmp -s rtl/sequencer.sv $(SIM)/shadow_bad/rtl/sequencer.sv; then \
+		echo "the shadow write in the sequencer's copy was not changed"; exit 1; fi
+	@if $(call simulate,$(shell python3 scripts/design_sources.py $(DESIGN) bench_top),\
+		$(shell python3 scripts/design_sources.py $(DESIGN) bench_files) $(SHADOW_CHECK)\
+		$(patsubst rtl/%,$(SIM)/shadow_bad/rtl/%,$(shell python3 scripts/design_sources.py $(DESIGN) files)) $(SIM_MODELS),\
+		$(CELL_MODELS),+test=swap +seed=2 +period_ns=$(CLOCK_PERIOD_NS),$(SIM)/shadow_bad/swap.log) > /dev/null; then \
+		echo "shadow hold check did not fail on a bad input"; exit 1; fi; \
+	grep -m 1 "outside a fill" $(SIM)/shadow_bad/swap.log || { echo "shadow hold check missed the shadow write"; exit 1; }
+	@echo "shadow hold check fails on the bad input as it should"
 
 vt_share: $(SYNTH_NETLIST) $(BUILD)/place.odb
 	python3 scripts/vt_share.py $(SYNTH_NETLIST)
@@ -198,6 +209,19 @@ bench_sim:
 		$(shell python3 scripts/design_sources.py $(DESIGN) bench_files) $(RTL_FILES) $(SIM_MODELS),\
 		$(CELL_MODELS),$(call bench_plusargs,$(run)) +period_ns=$(CLOCK_PERIOD_NS),$(SIM)/run$(run).log) \
 		&& echo "bench run $(run) ($(call bench_plusargs,$(run))) passed" &&) true
+
+# The same runs with the shadow history check bound into the testbench. It looks inside the
+# design, so it stays out of design.json and out of sign-off's runs on the netlist.
+SHADOW_CHECK := tb/shadow_hold_check.sv
+shadow_hold:
+	@mkdir -p $(SIM)/shadow_hold
+	@$(foreach run,$(shell python3 scripts/design_sources.py $(DESIGN) runs), \
+		$(call simulate,$(shell python3 scripts/design_sources.py $(DESIGN) bench_top),\
+		$(shell python3 scripts/design_sources.py $(DESIGN) bench_files) $(SHADOW_CHECK) $(RTL_FILES) $(SIM_MODELS),\
+		$(CELL_MODELS),$(call bench_plusargs,$(run)) +period_ns=$(CLOCK_PERIOD_NS),$(SIM)/shadow_hold/run$(run).log) \
+		&& { summary=$$(grep "^shadow history held in" $(SIM)/shadow_hold/run$(run).log) \
+		|| { echo "shadow hold run $(run) gave no summary"; false; }; } \
+		&& echo "shadow hold run $(run) ($(call bench_plusargs,$(run))): $$summary" &&) true
 
 ring_chain:
 	@mkdir -p $(SIM)

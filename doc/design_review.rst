@@ -5,8 +5,10 @@ The plan of the subband convolver was reviewed before any design work by
 reviewers who had only the requirements and the plan. They worked concrete
 cases through it and reported the faults they could show. A second reading of
 the plan later found three more cases in the ring and page handling (DR-14 to
-DR-16). The table keeps each finding with the fix now in the specification
-and the test or run that covers it. Bench runs are named by their ``+test``
+DR-16). DR-17 was found after the sign-off, when a bench case was made to
+reset the core while ``acknowledge`` is really high, and its fix in the RTL
+is still open. The table keeps each finding with the fix now in the
+specification and the test or run that covers it. Bench runs are named by their ``+test``
 argument.
 
 Area, macro fit, pin counts per edge, port timing, the SRAM read paths, the
@@ -152,3 +154,21 @@ and held.
      - ``ring_protocol`` (reply-flagged packets forwarded unchanged and not
        decoded), and the three-slice ring chain test ``tb/ring_chain_tb.sv``
        (reads of the first slice return through the other two).
+   * - DR-17
+     - serious, open
+     - A core reset while ``acknowledge`` is high drops it at once, but the
+       ring side may already hold it in its synchronizer. With a reset of
+       20 ``clk`` cycles or more, the ring side takes the answer of the
+       completed swap (STATUS ``0446`` for page 2), although the core has
+       dropped its page. With a reset of 18 cycles the core loads its
+       "no active page" answer 0.8 ns before the ``ring_clk`` edge that
+       samples it, so the answer can change while it is taken.
+     - Not fixed in the RTL. The integration notes ask for a core reset of
+       at least three ``ring_clk`` cycles and a query after it, which gives
+       one of two coherent answers and then the true state. A later RTL
+       revision should hold the answer and ``acknowledge`` until the core
+       sees ``request`` low, and report the reset with the next answer.
+     - ``core_reset`` (reset of 40 cycles right after the ring side takes
+       ``acknowledge``: the completed swap's answer, then the query shows
+       no active page and the core reset bit). The 18-cycle window was
+       seen only in a scratch copy of the bench.

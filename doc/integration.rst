@@ -205,6 +205,13 @@ leaves reset on the second rising edge of its clock after the pin rises
 each reset pin to one period of its clock, so the models carry a setup arc
 for it and no hold arc. Both clocks must run while a reset is released.
 
+``rst_n`` must stay low for at least three ``ring_clk`` cycles (34 ``clk``
+cycles), and firmware must query every copy whose core was reset before it
+trusts that copy's status. A shorter core reset while a swap is being
+answered can change the answer while the ring side takes it, and even a
+long one can leave the ring side with the answer of the swap that the reset
+then undid (design review, DR-17).
+
 At power-up both resets are asserted and then released, in either order.
 If ``ring_rst_n`` is released first, the ring side's own query waits until
 the core leaves reset, which then answers it with no active page. If

@@ -213,9 +213,16 @@ strobe while a committed swap fills                  changes nothing
 request falls while armed (ring reset)               the swap is cancelled, ``armed`` falls
 request falls after the strobe (ring reset)          the swap completes, no acknowledge for it
 query after a ring reset during a committed swap     answered after the swap completes, with the new page
-core reset while idle, armed, filling or answering   active page dropped, ``armed`` and acknowledge low; a request
+core reset while idle, armed or filling             active page dropped, ``armed`` and acknowledge low; a request
                                                      high across the reset is answered "no active page" with the
                                                      core reset bit and never applied
+core reset while answering (acknowledge high)        active page dropped, acknowledge low. With a reset of at least
+                                                     three ``ring_clk`` cycles the ring side takes either the
+                                                     completed swap's answer, if its synchronizer already held
+                                                     acknowledge, or "no active page" with the core reset bit. A
+                                                     shorter reset can change the answer while the ring side takes
+                                                     it (design review DR-17), so a query must follow every core
+                                                     reset
 ring reset in the middle of a packet                 nothing of it is taken; the words already forwarded reach the
                                                      next slice as a short run, which it discards with a framing
                                                      error

@@ -208,6 +208,12 @@ A second (shadow) history of the same size is filled during a swap from the
 delay line's second read, at the incoming delay D'. When the swap takes
 effect the shadow history becomes the active one.
 
+The shadow history is written only in the fill blocks ``m`` to ``m+T-2`` of a
+committed swap (see Pages and swaps) and holds its contents in every other
+cycle. A shadow history that shifted all the time would give the same output
+samples, because a fill rewrites all of it before it is used, but it would
+cost power. The rule can therefore be seen only on the FIR's own registers.
+
 Synthesis bank
 --------------
 
@@ -464,7 +470,10 @@ Core reset alone (``rst_n``):
   flush. ``in_valid``, the samples and the strobe are ignored while in
   reset. A strobe in the first cycle after the reset ends is taken as the
   first strobe. A request that was high across the reset is answered with
-  "no active page" and never applied.
+  "no active page" and never applied. A reset while ``acknowledge`` is high
+  is the exception (design review, DR-17): the ring side may already be
+  taking the answer of the completed swap, so the reset must last at least
+  three ``ring_clk`` cycles and a query must follow it.
 
 Ring reset alone (``ring_rst_n``):
   The ring registers return to their reset values: all delay valid bits

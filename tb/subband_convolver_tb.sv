@@ -89,9 +89,14 @@ module subband_convolver_tb;
 
   bit finished = 1'b0;
 
+  // Checks bound into the testbench report on this event, before the result line
+  event run_ending;
+
   task automatic finish_run();
     if (finished) return;
     finished = 1'b1;
+    -> run_ending;
+    #0;
     $display("FIGURE cycles %0d", core_cycle);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL (%0d errors)", errors);
@@ -739,6 +744,7 @@ module subband_convolver_tb;
   // Swap procedure, with the swap packet and then STATUS until armed
   logic [15:0] expected_sticky = '0;
   int active_page = -1;
+  int swaps_armed = 0;
 
   task automatic arm_swap(input int page, input bit broadcast = 1'b0);
     logic [15:0] status;
@@ -750,6 +756,7 @@ module subband_convolver_tb;
     if ((status & (ST_REQUEST | ST_PENDING_PAGE | ST_LOCKED | ST_REFUSED)) !== (ST_REQUEST | 16'(page << 5) | {4'h0, locked, 8'h0}))
       fail($sformatf("swap to page %0d: STATUS %h, expected request, pending page and locked %b", page, status, locked));
     poll_status(ST_ARMED, ST_ARMED, 20, $sformatf("swap to page %0d: armed", page), status);
+    swaps_armed++;
   endtask
 
   task automatic wait_swapped(input int page);
@@ -1144,7 +1151,7 @@ module subband_convolver_tb;
     logic [15:0] status;
     int page;
     int block;
-    int effect;
+    int acknowledge_rise;
     run_case("band0", 1'b0, 1'b1);
     page = (active_page + 1) % 4;
 
@@ -1188,15 +1195,22 @@ module subband_convolver_tb;
     if ((status & ~ST_PENDING_PAGE) !== ST_CORE_RESET) fail($sformatf("core reset in the fill: answer %h", status));
     expect_no_page("core reset in the fill");
 
-    // while acknowledge is high: the swap takes effect 80 cycles after its strobe, and the
-    // ring side may or may not have taken that answer before the reset
+    // while acknowledge is high. It rises in stream cycle 16N + 32 of the switch block N, which
+    // the falling edges here see two cycles later. The reset follows the next ring_clk edge, so
+    // the ring side's synchronizer has already taken acknowledge while the request is still high.
+    // The reset lasts 40 cycles, over the three ring_clk cycles that the integration notes ask
+    // for, so the ring side takes the answer of the completed swap while the core is in reset,
+    // and the query after it shows the reset.
     arm_swap(page);
     block = sample_now / 16 + 2;
     strobe_and_wait(16 * block, "strobe before a core reset in the answer");
-    effect = stream_start + 16 * block + 80;
-    while (core_cycle < effect + 6) @(negedge clk);
-    core_reset(3, 2);
-    wait_answer("request around a core reset in the answer", status);
+    acknowledge_rise = stream_start + 16 * (block + OWN_TAPS - 1) + 32 + 2;
+    while (core_cycle < acknowledge_rise) @(negedge clk);
+    @(posedge ring_clk);
+    core_reset(40, 2);
+    wait_answer("request across a core reset in the answer", status);
+    if ((status & (ST_ACTIVE_VALID | ST_ACTIVE_PAGE | ST_CORE_RESET)) !== (ST_ACTIVE_VALID | 16'(page)))
+      fail($sformatf("core reset in the answer: answer %h, expected the completed swap to page %0d", status, page));
     expect_no_page("core reset in the answer");
     wait_core(VALID_RISE + 40);
 
