@@ -2,16 +2,16 @@ name,figure,value
 subband_convolver,bench_cycles,26399
 subband_convolver,bench_output_samples_per_cycle,1
 subband_convolver,bench_pipeline_stages,33
-subband_convolver,cell_area_um2,7664.57
+subband_convolver,cell_area_um2,7566.25
 subband_convolver,core_area_um2,19200.1
 subband_convolver,die_area_um2,20883.9
 subband_convolver,excepted_endpoints,88
 subband_convolver,exceptions,9
-subband_convolver,hold_slack_ns,0.015789
+subband_convolver,hold_slack_ns,0.002656
 subband_convolver,max_delays_ns,10.889
 subband_convolver,period_ns,0.889
-subband_convolver,power_mw,57.3975
-subband_convolver,setup_slack_ns,0.019589
+subband_convolver,power_mw,56.4022
+subband_convolver,setup_slack_ns,0.029727
 subband_convolver,synth_cells,41988
-subband_convolver,timed_endpoints,41716
-subband_convolver,wire_length_um,223793
+subband_convolver,timed_endpoints,41700
+subband_convolver,wire_length_um,223506
