@@ -29,7 +29,7 @@ export SYNTH_NETLIST := $(BUILD)/synth/$(TOP).v
 .PHONY: check_utilization check_floorplan_final check_clock_tree check_fanout scan_shift reset_x_check latency_netlist project_checks
 .DELETE_ON_ERROR:
 
-all: flow
+all: handoff
 
 # Content stamps: a stamp's date moves only when its file's content does, so a stage is redone
 # when what it reads has changed and not when a file was merely touched or rebuilt alike.
@@ -232,7 +232,7 @@ ring_chain:
 ROUTED_NETLIST = $(BUILD)/views/$(TOP).v
 GATE_SIM := $(BUILD)/gate_sim
 NETLIST_CELL_MODELS = $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_*.v))
-PROJECT_CHECKS := check_utilization check_floorplan_final check_clock_tree check_fanout scan_shift reset_x_check latency_netlist
+PROJECT_CHECKS := check_utilization check_floorplan_final check_clock_tree check_fanout scan_shift reset_x_check latency_netlist handoff_figures equivalence_final
 
 check_utilization: $(BUILD)/finish.odb
 	@mkdir -p $(REPORTS)
@@ -284,6 +284,28 @@ latency_netlist: $(BUILD)/views/$(TOP).v $(GATE_SIM)/lvt_cells.v
 	if [ $$status -eq 0 ]; then result=PASS; else result=FAIL; fi; \
 	echo "$$result  latency_netlist: +test=latency on the routed netlist, $$(tail -1 $(GATE_SIM)/latency.log)" \
 		| tee -a $(REPORTS)/latency_netlist.rpt; exit $$status
+
+# Equivalence of the routed netlist with the RTL, in two jobs. The checker pairs registers one to one,
+# so the register copies of clone.tcl are folded onto their sources for the job against the RTL. The
+# second job proves the folded netlist equal to the routed one, with each copy powering up like its source.
+EQUIVALENCE_FINAL_DIR = $(realpath $(BUILD))/equivalence_final
+.PHONY: equivalence_final
+equivalence_final: $(BUILD)/views/$(TOP).v
+	@rm -rf $(EQUIVALENCE_FINAL_DIR) && mkdir -p $(EQUIVALENCE_FINAL_DIR)/rtl/inputs $(EQUIVALENCE_FINAL_DIR)/copies/inputs $(REPORTS)
+	@$(call equivalence_reference,$(TOP),$(EQUIVALENCE_FINAL_DIR)/rtl/inputs/reference.v,$(RTL_FILES),$(EQUIVALENCE_FINAL_DIR)/reference.log)
+	@python3 scripts/remove_ports.py --fold-copies $(ROUTED_NETLIST) scan_out $(EQUIVALENCE_FINAL_DIR)/rtl/inputs/folded.v
+	@python3 scripts/remove_ports.py $(ROUTED_NETLIST) scan_out $(EQUIVALENCE_FINAL_DIR)/copies/inputs/routed.v
+	@cp $(EQUIVALENCE_FINAL_DIR)/rtl/inputs/folded.v $(EQUIVALENCE_FINAL_DIR)/copies/inputs/folded.v
+	@cp -r $(BUILD)/synth/stages $(EQUIVALENCE_FINAL_DIR)/rtl/inputs/stages
+	@python3 tools/equivalence_job.py --netlist folded.v --threads $(THREADS) $(TOP) $(EQUIVALENCE_LIBS) \
+		> $(EQUIVALENCE_FINAL_DIR)/rtl/job.yaml
+	@python3 tools/equivalence_job.py --golden routed.v --netlist folded.v --threads $(THREADS) $(TOP) $(EQUIVALENCE_LIBS) \
+		> $(EQUIVALENCE_FINAL_DIR)/copies/job.yaml
+	@for job in rtl copies; do start=$$(date +%s); \
+		( $(call equivalence,$(EQUIVALENCE_FINAL_DIR)/$$job,$(EQUIVALENCE_FINAL_DIR)/$$job/equivalence.log) ); \
+		echo "$$job $$? $$(( $$(date +%s) - start ))" >> $(EQUIVALENCE_FINAL_DIR)/status.txt; done
+	@python3 tools/equivalence_job.py summary equivalence_final $(EQUIVALENCE_FINAL_DIR) \
+		| tee $(REPORTS)/equivalence_final.rpt; exit $${PIPESTATUS[0]}
 
 # Every project check after the back end, each with its figures and run time, in one report
 project_checks: backend

@@ -1,13 +1,64 @@
 #!/usr/bin/env python3
-"""Copy a flat Verilog netlist with some output ports turned into plain wires."""
+"""Copy a flat Verilog netlist with some output ports turned into plain wires, and register copies folded if asked."""
 import re
 import sys
 
+INSTANCE = re.compile(r"^[ \t]*(\w+)[ \t]+(\\\S+[ \t]|\w+)\s*\((.*?)\);[ \t]*\n", re.S | re.M)
+PIN = re.compile(r"\.(\w+)\(\s*(\\\S+\s|[^()\s]*)\s*\)")
+NAME = re.compile(r"\\\S+(?=\s)|[A-Za-z_][\w$]*")
+
+
+def fold_copies(text, source):
+    """Drop the register copies <register>_clone<N> and hand their loads to the register itself."""
+    instances = {}
+    for match in INSTANCE.finditer(text):
+        pins = {pin: net.strip() for pin, net in PIN.findall(match.group(3))}
+        instances[match.group(2).strip()] = (pins, match.span())
+
+    renamed = {}
+    spans = []
+    registers = set()
+    for name, (pins, span) in instances.items():
+        original = re.match(r"(.*)_clone\d+$", name)
+        if not original or not ({"Q", "QN"} & pins.keys()):
+            continue
+        register = original.group(1)
+        if register not in instances:
+            sys.exit(f"{source}: copy {name} has no register {register}")
+        register_pins = instances[register][0]
+        for pin in {"Q", "QN"} & pins.keys():
+            if not pins[pin]:
+                continue
+            if not register_pins.get(pin):
+                sys.exit(f"{source}: copy {name} drives {pin}, which {register} leaves open")
+            renamed[pins[pin]] = register_pins[pin]
+        spans.append(span)
+        registers.add(register)
+
+    for start, end in sorted(spans, reverse=True):
+        text = text[:start] + text[end:]
+    for net in renamed:
+        text = re.sub(rf"^[ \t]*wire[ \t]+{re.escape(net)}\s*;[ \t]*\n", "", text, count=1, flags=re.M)
+
+    # An escaped name ends at white space, so one put in place of a plain name takes a blank
+    def rename(match):
+        net = renamed.get(match.group(0))
+        if net is None:
+            return match.group(0)
+        return net + " " if net.startswith("\\") else net
+
+    text = NAME.sub(rename, text)
+    print(f"{source}: {len(spans)} copies of {len(registers)} registers folded")
+    return text
+
 
 def main():
-    if len(sys.argv) < 4:
-        sys.exit("usage: remove_ports.py netlist.v PORT [PORT ...] out.v")
-    source, ports, target = sys.argv[1], sys.argv[2:-1], sys.argv[-1]
+    arguments = sys.argv[1:]
+    fold = "--fold-copies" in arguments
+    arguments = [argument for argument in arguments if argument != "--fold-copies"]
+    if len(arguments) < 3:
+        sys.exit("usage: remove_ports.py [--fold-copies] netlist.v PORT [PORT ...] out.v")
+    source, ports, target = arguments[0], arguments[1:-1], arguments[-1]
     with open(source) as handle:
         text = handle.read()
     header = re.search(r"\bmodule\s+\w+\s*\((.*?)\);", text, re.S)
@@ -23,6 +74,8 @@ def main():
         if count != 1:
             sys.exit(f"{source}: no output declaration of {port}")
         header = re.search(r"\bmodule\s+\w+\s*\((.*?)\);", text, re.S)
+    if fold:
+        text = fold_copies(text, source)
     with open(target, "w") as handle:
         handle.write(text)
 
