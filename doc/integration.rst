@@ -285,10 +285,11 @@ net. The feed points are listed in ``signoff/subband_convolver.power.toml``,
 which ``make power_sources`` checks against the finished layout. The chip's
 own drop from the bumps to these points comes on top of the block's, and
 the 3% budget of a rail is shared between the two levels. The block's own
-share is in the record of its sign-off run (Sign-off of the routed block).
+share is in the record of its sign-off run (Closure of the routed block).
 
-One copy draws 57.4 mW on the testbench's workload, in the sign-off run of
-commit ``ac97c4b``, so sixteen copies draw 918.4 mW. Of the 57.4 mW,
+One copy draws 56.4 mW on the testbench's workload, in the sign-off run of
+commit ``50eac21`` (run record Closure of the routed block), so sixteen
+copies draw 902.4 mW. Of the 56.4 mW,
 34.5 mW are the SRAMs', whose views are typical only, so that part is an
 estimate. The drop analysis takes the SRAMs at 2.0 mW for each
 ``fakeram_256x64`` and 1.2 mW for each ``fakeregfile_64x64``, so the

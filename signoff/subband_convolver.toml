@@ -85,7 +85,7 @@ registers = ["u_analysis.coefficient", "u_delay_line.main_source", "u_delay_line
     "u_fir.active", "u_fir.imag_tap_i", "u_fir.imag_tap_q", "u_fir.operand_i", "u_fir.operand_q",
     "u_fir.real_tap_i", "u_fir.real_tap_q", "u_ring.tap_field", "u_sequencer.index",
     "u_synthesis.coefficient", "u_tap_store.read_valid"]
-reason = "cloned after placement for fanout, proved by the equiv check against the synthesized netlist"
+reason = "cloned after placement for fanout; make equivalence_final proves the routed netlist equal to the RTL with the copies folded onto their sources, and the copies equal to their sources"
 
 # The page handshake between the ring side and the core
 [[crossing]]
