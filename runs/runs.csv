@@ -8,3 +8,4 @@ route_5taps,42731d1,finish,18.5,0,0.5,0,0,11162,flow's own extraction; setup SS,
 signoff_first,245ba8c,sign-off,29.3,0,-1.4,0,0,7557,5 checks failed: crossings; electrical; slack; rtl; record
 signoff_pass,ac97c4b,sign-off,19.6,0,15.8,0,0,7665,SIGNOFF PASS; IR drop 2.59%; power 57.4 mW
 signoff_closure,50eac21,sign-off,29.7,0,2.7,0,0,7566,SIGNOFF PASS; IR drop 2.59%; power 56.4 mW; 10056 scan stages
+release_1.0,b9ffa41,release,29.7,0,2.7,0,0,7566,make signoff and --release from a clean clone: SIGNOFF PASS 29 passed; 0 of 9 project checks failed; 31.8 + 20 min
