@@ -20,7 +20,7 @@ def job(arguments):
 verilog_design1_top: '{arguments.top}'
 verilog_design2_top: '{arguments.top}'
 liberty_files: [{quoted}]
-mode: replace
+mode: {"strict" if arguments.strict else "replace"}
 golden_x: free"""]
 
     # The word-level reading and the synthesis stages serve only against the RTL reference
@@ -36,6 +36,9 @@ ignored_cells: ['TAPCELL_ASAP7_75t_R']""")
         lines.append(f"threads: {arguments.threads}")
     lines.append("""budget_wall_s: 1800
 report_json: 'report.json'""")
+    # An ECO round lists every point that differs, with the registers paired by name
+    if arguments.strict:
+        lines.append("max_reported_differences: 5000")
     print("\n".join(lines))
 
 
@@ -82,7 +85,25 @@ def summary(name, folder):
     return 0 if passed else 1
 
 
+def points(folder):
+    """The compare points that a finished job found different, one a line, as the ECO script names them."""
+    with open(os.path.join(folder, "report.json")) as handle:
+        report = json.load(handle)
+    if report.get("verdict") == "EQUIVALENT":
+        return 0
+    failing = (report.get("diagnosis") or {}).get("failing") or []
+    if not failing:
+        sys.exit(f"{folder}: verdict {report.get('verdict')} names no differing point")
+    for point in failing:
+        print(point["golden"])
+    return 0
+
+
 def main():
+    if len(sys.argv) > 1 and sys.argv[1] == "points":
+        if len(sys.argv) != 3:
+            sys.exit("usage: equivalence_job.py points FOLDER")
+        sys.exit(points(sys.argv[2]))
     if len(sys.argv) > 1 and sys.argv[1] == "summary":
         if len(sys.argv) != 4:
             sys.exit("usage: equivalence_job.py summary NAME FOLDER")
@@ -91,6 +112,7 @@ def main():
     parser.add_argument("--netlist", default="placed.v", help="netlist under inputs/ that is checked")
     parser.add_argument("--golden", help="netlist under inputs/ that stands in for the RTL reference")
     parser.add_argument("--threads", type=int)
+    parser.add_argument("--strict", action="store_true", help="pair registers by name, and list every differing point")
     parser.add_argument("top")
     parser.add_argument("libs", nargs="+")
     job(parser.parse_args())
