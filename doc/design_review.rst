@@ -5,11 +5,13 @@ The plan of the subband convolver was reviewed before any design work by
 reviewers who had only the requirements and the plan. They worked concrete
 cases through it and reported the faults they could show. A second reading of
 the plan later found three more cases in the ring and page handling (DR-14 to
-DR-16). DR-17 was found after the sign-off, when a bench case was made to
-reset the core while ``acknowledge`` is really high, and its fix in the RTL
-is still open. The table keeps each finding with the fix now in the
-specification and the test or run that covers it. Bench runs are named by their ``+test``
-argument.
+DR-16). DR-17 was found after the sign-off of revision 1.0, when a bench
+case was made to reset the core while ``acknowledge`` is really high, and
+revision 1.1 fixes it. The change for 1.1 was reviewed before its RTL was
+written, by a reviewer who had only the requirements, the specification and
+the proposed change. DR-18 to DR-23 are the faults found there. The table
+keeps each finding with the fix now in the specification and the test or run
+that covers it. Bench runs are named by their ``+test`` argument.
 
 Area, macro fit, pin counts per edge, port timing, the SRAM read paths, the
 clock tree, the power grid and flop fanout were recomputed in the first round
@@ -63,7 +65,8 @@ and held.
      - A core reset right after a swap ends in one of three states,
        depending on whether the ring side caught a short ``acknowledge``.
      - A request high across a core reset is never applied; the core answers
-       it with "no active page" and the core reset bit.
+       it with "no active page" and the core reset bit. In revision 1.1 the
+       core does not answer it either, and the ring side drops it (DR-17).
      - ``core_reset``.
    * - DR-6
      - serious
@@ -155,7 +158,7 @@ and held.
        decoded), and the three-slice ring chain test ``tb/ring_chain_tb.sv``
        (reads of the first slice return through the other two).
    * - DR-17
-     - serious, open
+     - serious
      - A core reset while ``acknowledge`` is high drops it at once, but the
        ring side may already hold it in its synchronizer. With a reset of
        20 ``clk`` cycles or more, the ring side takes the answer of the
@@ -163,12 +166,99 @@ and held.
        dropped its page. With a reset of 18 cycles the core loads its
        "no active page" answer 0.8 ns before the ``ring_clk`` edge that
        samples it, so the answer can change while it is taken.
-     - Not fixed in the RTL. The integration notes ask for a core reset of
-       at least three ``ring_clk`` cycles and a query after it, which gives
-       one of two coherent answers and then the true state. A later RTL
-       revision should hold the answer and ``acknowledge`` until the core
-       sees ``request`` low, and report the reset with the next answer.
-     - ``core_reset`` (reset of 40 cycles right after the ring side takes
-       ``acknowledge``: the completed swap's answer, then the query shows
-       no active page and the core reset bit). The 18-cycle window was
-       seen only in a scratch copy of the bench.
+     - Revision 1.1. The ring side synchronizes ``rst_n`` itself and drops
+       the handshake while it sees the core reset, and the core no longer
+       answers a request that was high across the reset, so the answer
+       register changes only in a new handshake. Revision 1.0 keeps the
+       integration rule of a core reset of at least three ``ring_clk``
+       cycles and a query after it.
+     - ``reset_sweep`` (a core reset started in every phase of a swap and a
+       query handshake), and the whole sweep with ``make reset_sweep``. On
+       the 1.0 RTL it fails at the 18-cycle core reset, where the answer
+       changes 0.8 ns before the ``ring_clk`` edge that takes it.
+   * - DR-18
+     - moderate
+     - With the ring side dropping the handshake on a core reset, a swap
+       request raised just before a reset of one or two ``clk`` cycles can
+       reach the core only after the reset. The core sees ``request`` low
+       first, takes the swap and stays armed for about ten cycles until the
+       ring side's drop arrives, so a strobe there commits a swap that the
+       ring side has abandoned. If ``rst_n`` falls within the setup time of
+       the edge that raises ``request``, the core can also take a mix of the
+       swap's and the own query's page and delay.
+     - The core arms nothing after a core reset until its first answer. A
+       swap taken while its core reset bit is set sends it back to idle,
+       where it waits for ``request`` to fall. After either reset the ring
+       side loads its own query only once ``request`` is low, so the query
+       flag, next page and D' never change in the edge in which ``request``
+       falls.
+     - ``reset_sweep`` and ``make reset_sweep`` (resets of 1 and 2 cycles
+       from the cycle in which ``request`` rises).
+   * - DR-19
+     - minor
+     - A ring side that takes the core reset straight from its synchronizer
+       accepts a swap packet at the first ``ring_clk`` edge of the reset and
+       drops it in the same edge, with no refused bit and no answer. A tap
+       or delay write there is written. If ``rst_n`` falls within the setup
+       time of that edge, each handshake register can take its reset value
+       or its next value.
+     - The ring side's view of the core reset passes two ``ring_clk`` flops
+       before the handshake registers take it, so they all take it in one
+       edge. Swap packets, tap writes and delay writes are refused from the
+       first ``ring_clk`` edge of the synchronizer on ``rst_n``. A transfer at
+       that edge can still be taken only if ``rst_n`` falls within its setup
+       time (specification, Resets alone).
+     - ``reset_sweep`` and ``make reset_sweep`` (resets at several
+       ``clk`` to ``ring_clk`` phases, and a swap packet, a tap write and a
+       STATUS read in the first ring cycle after the ring side sees the core
+       reset end).
+   * - DR-20
+     - moderate (serious if the chip stops ``clk`` around a core reset)
+     - If ``clk`` is stopped while ``rst_n`` rises, the ring side's view of
+       the core reset ends before the core leaves reset, and the ring side
+       raises its own query. The core leaves reset with ``request`` high but
+       never seen low, and since it no longer answers such a request, it
+       waits. The ring side holds ``request`` and refuses every packet that
+       could help, so only a ring reset clears it.
+     - The core's reset state crosses into ``ring_clk`` through a two-flop
+       synchronizer, and the ring side holds its view of the core reset
+       until the core has left reset.
+     - ``reset_sweep`` and ``make reset_sweep`` with ``clk`` running. No run
+       stops ``clk``.
+   * - DR-21
+     - minor
+     - Firmware that clears STATUS bit 15 after a core reset but before the
+       answer to the own query sees the bit set again by that answer and
+       counts one reset twice. ``armed`` can read 1 beside ``recovering``
+       after a core reset, so firmware at step 3 of the swap sequence could
+       count the slice as armed.
+     - None in the RTL. The interface specification (Registers) states that
+       a set of bit 15 wins over CLEAR in the same cycle, that firmware
+       clears bit 15 only after ``recovering`` has fallen, and that
+       ``armed`` can read 1 beside ``recovering`` for up to two
+       ``ring_clk`` cycles after a core reset.
+     - ``reset_sweep`` and ``make reset_sweep`` (STATUS after every core
+       reset).
+   * - DR-22
+     - moderate
+     - The specification and the interface specification described revision
+       1.0 in the core reset cases (the answer to a request high across the
+       reset, the ring side's view and page lock, STATUS after a core reset,
+       the outcomes and the crossings), and the testbench is written from
+       them.
+     - Both documents describe revision 1.1 and say what revision 1.0 does
+       where it differs.
+     - Documentation.
+   * - DR-23
+     - minor
+     - The proposed reset term in the answer's load enable (``answer_load``
+       and not ``rst``) cannot keep the edge that starts a core reset from
+       loading the answer, because ``rst`` rises asynchronously inside the
+       register's setup window. It also adds an asynchronous path into a
+       register that is never reset.
+     - No reset term. A load in that edge is harmless, because the ring side
+       takes nothing while it sees the core reset and the next load rewrites
+       every bit.
+     - ``make reset_sweep``, whose bound-in check finds no answer that
+       changed within one ``ring_clk`` period before a take and no take
+       while the ring side sees the core reset.

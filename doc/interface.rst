@@ -4,7 +4,9 @@ Subband convolver interface
 This is what the chip sees of the subband convolver at its pins: the sample
 buses, the frame strobe, the register ring and the scan ports, with every
 packet, register and status bit. The arithmetic and the cycle timing inside
-the block are in the specification.
+the block are in the specification. Both documents describe revision 1.1.
+Where revision 1.0 behaves differently around a core reset, they say what it
+does.
 
 Ports
 -----
@@ -147,30 +149,53 @@ is refused with the refused bit. Writes to read-only bits are ignored.
 
 STATUS bits:
 
-===== ================= ============ =================================================
-bits  name              after reset  meaning
-===== ================= ============ =================================================
-1:0   active_page       0            active page, from the last answer
-2     active_valid      0            a page is active, from the last answer
-3     armed             core's       the core holds an armed swap (synchronized)
-4     request           1            a swap or query was accepted and is not yet answered
-6:5   pending_page      0            page of the outstanding or last swap
-7     recovering        1            waiting for the answer to the query after reset
-11:8  locked            1111         page p locked (bit 8 + p)
-12    framing_error     0            sticky: a run of the wrong length was seen
-13    refused           0            sticky: a write or swap was refused
-14    strobe_error      0            sticky: the core saw a strobe off the grid
-15    core_reset        0            sticky: the core was reset
-===== ================= ============ =================================================
+===== ================= ========== =========== ====================================================
+bits  name              after ring after core  meaning
+                        reset      reset (1.1)
+===== ================= ========== =========== ====================================================
+1:0   active_page       0          0           active page, from the last answer
+2     active_valid      0          0           a page is active, from the last answer
+3     armed             core's     0           the core holds an armed swap (synchronized)
+4     request           1          1           a swap or query was accepted and is not yet answered
+6:5   pending_page      0          0           page of the outstanding or last swap
+7     recovering        1          1           waiting for the answer to the own query after either
+                                               reset (in 1.0 after a ring reset only)
+11:8  locked            1111       1111        page p locked (bit 8 + p)
+12    framing_error     0          kept        sticky: a run of the wrong length was seen
+13    refused           0          kept        sticky: a write or swap was refused
+14    strobe_error      0          kept        sticky: the core saw a strobe off the grid
+15    core_reset        0          1           sticky: the core was reset
+===== ================= ========== =========== ====================================================
 
-The "after reset" column is the value in the first cycles after a ring reset
-ends: the ring side has raised its own query. Once the answer arrives,
-``request`` and ``recovering`` fall and ``locked`` shows only the active page.
+The "after ring reset" column is the value in the first cycles after a ring
+reset ends: the ring side has raised its own query. The "after core reset"
+column is the value in revision 1.1 while the ring side recovers from a core
+reset, from the edge after its handshake registers have taken the reset until
+the answer to its own query (specification, Resets alone). Bits 12 to 14 keep
+their values through a core reset. Two bits can lag behind the others there.
+``pending_page`` changes one edge later if ``request`` was high when the
+reset was taken. ``armed`` crosses on its own synchronizer and can read 1
+beside ``recovering`` for up to two ``ring_clk`` cycles, and for as long as
+``clk`` is stopped if it stops before ``rst_n`` falls. In revision 1.0 a core
+reset changes no ring register. STATUS keeps its old view, ``armed`` falls,
+and bit 15 is set only by the next answer. Once the answer to the own query
+arrives, ``request`` and ``recovering`` fall and ``locked`` shows only the
+active page.
+
 The core's sticky bits (14 and 15) arrive with each answer and are ORed into
 the status. The core sets its core reset bit on every core reset, so the
-first answer after one reports it. A ring reset clears the ring side's sticky
-bits, so a core reset bit delivered just before a ring reset is lost with
-them.
+first answer after one reports it. In revision 1.1 the ring side also sets
+bit 15 itself when it takes the core reset, and holds it set for as long as
+it sees the reset. A set of bit 14 or 15 wins over a CLEAR in the same
+cycle. So a CLEAR of bit 15 has no effect while the ring side sees a core
+reset, and one that comes after that but before the answer to the own query
+is undone by the answer, which reports the same reset again. Firmware should
+therefore clear bit 15 only after ``recovering`` has fallen, or it counts one
+reset twice. A ring reset clears the ring side's sticky bits, and it wins
+over a core reset that the ring side sees in the same cycle. So a core reset
+bit delivered just before a ring reset is lost with them. If the two resets
+overlap, bit 15 is set again after the ring reset, at the latest by the
+answer to the own query.
 
 Swap sequence
 -------------
@@ -213,31 +238,78 @@ strobe while a committed swap fills                  changes nothing
 request falls while armed (ring reset)               the swap is cancelled, ``armed`` falls
 request falls after the strobe (ring reset)          the swap completes, no acknowledge for it
 query after a ring reset during a committed swap     answered after the swap completes, with the new page
-core reset while idle, armed or filling             active page dropped, ``armed`` and acknowledge low; a request
-                                                     high across the reset is answered "no active page" with the
-                                                     core reset bit and never applied
-core reset while answering (acknowledge high)        active page dropped, acknowledge low. With a reset of at least
-                                                     three ``ring_clk`` cycles the ring side takes either the
-                                                     completed swap's answer, if its synchronizer already held
-                                                     acknowledge, or "no active page" with the core reset bit. A
-                                                     shorter reset can change the answer while the ring side takes
-                                                     it (design review DR-17), so a query must follow every core
-                                                     reset
 ring reset in the middle of a packet                 nothing of it is taken; the words already forwarded reach the
                                                      next slice as a short run, which it discards with a framing
                                                      error
 ring reset ends in the middle of a run               the rest of the run is neither taken nor forwarded
 first ring cycle after a ring reset                  the slice raises its own query; every word is ignored until
                                                      ``ring_in_valid`` has been low
-swap packet in the first ring cycles after reset     refused (recovering), sticky refused bit
-first clk cycle after a core reset                   a strobe there is the first strobe; samples before it are
-                                                     ignored
+swap packet in the first cycles after a ring reset   refused (recovering), sticky refused bit
 CLEAR write in the cycle an answer sets bit 14 or 15 the bit stays set
 two packets without an idle cycle between            one run of the wrong length, discarded with a framing error
 STATUS read while ``armed`` changes                  the value synchronized when the reply's data word passes
 tap SRAM write and read on one address               cannot happen: writes go to unlocked pages, reads to the active
                                                      one
 ==================================================== ==============================================================
+
+Around a core reset the two revisions differ. The table gives both. E1 and
+E2 are the first and second ``ring_clk`` edges after ``rst_n`` falls, and the
+order of events after them is given in the specification (Resets alone).
+
+================================================ ==================================================== ====================================================
+core reset                                       revision 1.1                                         revision 1.0
+================================================ ==================================================== ====================================================
+with no request high                             The ring side clears its view and runs its own       The ring side keeps showing the old active page,
+                                                 query. STATUS comes to show no active page and bit   also one whose answer it has just taken, until
+                                                 15 without a query from firmware.                    firmware queries. The answer shows no active page
+                                                                                                      and the core reset bit.
+while a request is taken, armed or committed     The active page is dropped. The request, the ring    The active page is dropped, and ``armed`` and
+                                                 side's own query included, is neither applied nor    acknowledge fall. The request, high across the
+                                                 answered. The ring side drops it and runs its own    reset, is answered "no active page" with the core
+                                                 query, whose answer shows no active page. A swap     reset bit and never applied.
+                                                 must be sent again.
+while answering (acknowledge high)               The ring side can still take the held answer at E1   The active page is dropped and acknowledge falls.
+                                                 or E2, and then clears its view as above. The answer With a reset of at least three ``ring_clk`` cycles
+                                                 does not change while the ring side takes it.        the ring side takes either the completed swap's
+                                                                                                      answer, if its synchronizer already held
+                                                                                                      acknowledge, or "no active page" with the core reset
+                                                                                                      bit. A shorter reset can change the answer while the
+                                                                                                      ring side takes it (design review, DR-17), so a
+                                                                                                      query must follow every core reset.
+short, with a request still on its way           The request reaches the core after it has left reset The core takes the request as a new one. A swap is
+                                                 and seen ``request`` low. A swap is taken but never  armed and applied, and the first strobe can commit
+                                                 armed, and the core waits in idle for ``request`` to it with block 0 marked. The answer carries the core
+                                                 fall. A query is answered, which clears the core     reset bit.
+                                                 reset bit, but the ring side does not take that
+                                                 answer. The ring side then runs its own query, whose
+                                                 answer lacks the core reset bit, and bit 15 is set
+                                                 anyway.
+swap packet, tap write or delay write            Refused with the sticky refused bit, from E1 until   Taken or refused as without the reset, by the ring
+                                                 the answer to the own query.                         side's old page lock.
+transfer at E1 with ``rst_n`` in its setup time  Taken as without the reset, or refused. A swap taken Taken as without the reset.
+                                                 there is dropped with the handshake, without an
+                                                 answer.
+read or STATUS read                              Answered and forwarded. STATUS shows all pages       Answered, with the ring side's view unchanged.
+                                                 locked from E1 and the values of the "after core
+                                                 reset" column once the handshake registers have
+                                                 taken the reset.
+CLEAR of bit 15                                  No effect while the ring side sees the reset. After  The bit is cleared, and the next answer sets it
+                                                 that and before the answer to the own query, the     again.
+                                                 answer sets the bit again.
+``ring_rst_n`` low at the same time              The slice recovers until both resets have ended and  The ring side's own query is answered once the core
+                                                 runs one own query after the later release. Its      has left reset, with no active page and the core
+                                                 answer shows no active page. The ring reset clears   reset bit.
+                                                 bit 15, and the bit is set again after it, by the
+                                                 ring side's view of the core reset if that is still
+                                                 on, or else by the answer.
+first ring cycle after the ring side's view ends The ring side raises its own query once the          The ring side has no view of the core reset.
+                                                 synchronized acknowledge is low. Swap packets, tap
+                                                 writes and delay writes are still refused
+                                                 (recovering), and reads are answered.
+first ``clk`` cycle after the reset              A strobe there is the first strobe, and samples      As in revision 1.1, except that a request high there
+                                                 before it are ignored. A request high there is taken is answered "no active page" with the core reset
+                                                 only after the core has seen it low.                 bit.
+================================================ ==================================================== ====================================================
 
 Resets
 ------
@@ -246,6 +318,14 @@ Resets
 leaves reset on the second rising edge of its own clock after the pin rises,
 and takes transfers from the next cycle. After a ring reset a slice takes a
 run only after it has seen ``ring_in_valid`` low in a cycle after the reset
-has ended, so the first header it can take is in the second cycle. No port of a domain accepts a
-transfer while that domain is in reset. The effects of each reset alone are
-given in the specification (Resets alone).
+has ended, so the first header it can take is in the second cycle. No port
+of a domain accepts a transfer while that domain is in reset.
+
+In revision 1.1 the ring side also synchronizes ``rst_n``. During a core
+reset the ring port keeps forwarding packets and answering reads, and it
+refuses swap packets, tap writes and delay writes from the first ``ring_clk``
+edge after ``rst_n`` falls until the answer to its own query. The core reset
+may be of any length, and ``clk`` may stop around it. In revision 1.0 the ring port takes packets as usual
+during a core reset, and a core reset must last at least three ``ring_clk``
+cycles and be followed by a query (design review, DR-17). The effects of each
+reset alone are given in the specification (Resets alone).

@@ -11,9 +11,12 @@ sixteen copies of this macro, one per link, so every figure below must come
 out the same on every copy.
 
 This document fixes the arithmetic, the cycle timing of every unit, the page
-swap and the resets. The ports, ring packets and registers are given in the
-interface specification. The reference model (``model/subband_model.py``)
-implements the arithmetic and the swap rules of this document bit for bit.
+swap and the resets. It describes revision 1.1, which changes what a core
+reset does to the page swap handshake. Where revision 1.0 behaves
+differently, a note says what it does. The ports, ring packets and registers
+are given in the interface specification. The reference model
+(``model/subband_model.py``) implements the arithmetic and the swap rules of
+this document bit for bit.
 
 Number formats
 --------------
@@ -406,29 +409,49 @@ Rules at the edges of the handshake:
   committed the swap cancels nothing. The core then completes the swap
   without raising ``acknowledge`` for the lost request.
 - The core takes a new request only once it is idle and has seen ``request``
-  low since its last answer. A query that the ring side sends after a ring
-  reset while a committed swap is running is therefore answered once the swap
-  is complete, with the new page.
-- A request that was high across a core reset is never applied. After the
-  reset the core answers it with "no active page" and the core reset bit.
+  low since its last answer or its reset. A query that the ring side sends
+  after a ring reset while a committed swap is running is therefore answered
+  once the swap is complete, with the new page.
+- A request that was high across a core reset is neither applied nor
+  answered. The core waits in idle until it has seen ``request`` low, and
+  the ring side drops the request when it sees the reset (Resets alone).
   This holds for any request seen high after the reset before it has been
   seen low, including one that rose during the reset.
+- After a core reset the core arms nothing until its first answer, which
+  clears its sticky core reset bit. A swap request that it takes before then
+  sends it back to idle, where it waits for ``request`` to fall. The ring
+  side's first request after a core reset is its own query, so such a swap
+  was raised before the ring side saw the reset, and the ring side drops it.
+  An example is a swap raised just before a reset of one or two ``clk``
+  cycles that reaches the core only after the reset. A query taken before
+  the first answer is answered as usual.
+- After either reset the ring side loads its own query into the query flag,
+  the next page and D' only once ``request`` is low. So these never change in
+  the edge in which ``request`` falls.
+
+In revision 1.0 the core answers a request that was high across a core reset
+with "no active page" and the core reset bit, and never applies it. A request
+that reaches the core only after the core has seen ``request`` low after the
+reset is taken as a new one and applied, and the first strobe can commit it.
+A ring reset loads the own query in its first edge, in which ``request`` may
+fall.
 
 Page lock
 ~~~~~~~~~
 
 The ring side keeps its own view of the core: the active page (from the last
 answer) and the pending page of an outstanding swap. A page is locked while it
-is the active page or the pending one. After a ring reset all four pages are
-locked until the answer to the ring side's own query. After a core reset the
-ring side's view stays as it was, and therefore conservative, until the next
-answer.
+is the active page or the pending one. After either reset all four pages are
+locked until the answer to the ring side's own query. A core reset locks them
+from the first ``ring_clk`` edge after ``rst_n`` falls and clears the view of
+the active page (Resets alone). In revision 1.0 a core reset leaves the ring
+side's view as it was, and therefore conservative, until the next answer.
 
 A tap or delay write to a locked page is refused, with the sticky refused
 bit. A swap packet is refused (sticky refused bit, nothing changes) when a
-request is already high, before the answer to the ring side's own query
-after a ring reset, when it names the active page, or when the named page's
-delay is not valid. A ring reset clears all four delay valid bits, and a
+request is already high, while all four pages are locked after a reset (in
+revision 1.0 after a ring reset only), when it names the active page, or when
+the named page's delay is not valid. A ring reset clears all four delay valid bits, and a
 delay write sets the page's bit. So a slice that was reset alone cannot swap
 to a page whose delay it has lost, and the firmware sees that ``armed`` stays
 low on that slice.
@@ -461,7 +484,9 @@ Both resets are asynchronous active-low inputs, each synchronized inside its
 own domain by a two-flop reset synchronizer. A domain is in reset from the
 assertion of its reset pin until the second rising edge of its clock after the
 release. Registers of the control logic take a synchronous reset from the
-synchronizer. Datapath registers have none.
+synchronizer. Datapath registers have none. In revision 1.1 ``rst_n`` also
+has a reset synchronizer in the ``ring_clk`` domain, through which the ring
+side sees a core reset.
 
 Core reset alone (``rst_n``):
   The core drops its active page (taps read as zero, tap read enable low),
@@ -469,11 +494,53 @@ Core reset alone (``rst_n``):
   holds the output at zero with ``out_valid`` low until the next strobe and
   flush. ``in_valid``, the samples and the strobe are ignored while in
   reset. A strobe in the first cycle after the reset ends is taken as the
-  first strobe. A request that was high across the reset is answered with
-  "no active page" and never applied. A reset while ``acknowledge`` is high
-  is the exception (design review, DR-17): the ring side may already be
-  taking the answer of the completed swap, so the reset must last at least
-  three ``ring_clk`` cycles and a query must follow it.
+  first strobe. The answer register keeps its value.
+
+  The ring side drops the handshake when it sees the core reset. It keeps
+  its delays and their valid bits, its framing, refused and strobe error
+  bits and its run tracking, and it forwards packets and answers reads
+  throughout. With ``E1`` the first ``ring_clk`` edge after ``rst_n`` falls
+  and ``R1`` the first after it rises, the events come in this order:
+
+  1. From ``E1`` on, all four pages are locked, and swap packets, tap writes
+     and delay writes are refused with the sticky refused bit. At ``E1`` and
+     ``E2`` the handshake still runs, so the ring side can raise a request
+     for a swap accepted before ``E1`` and take an answer that the core gave
+     before the reset.
+  2. The output of the ring side's synchronizer on ``rst_n`` and the core's
+     reset state each pass two ``ring_clk`` flops, so the ring side sees the
+     core reset from ``E2``. At ``E3`` its handshake registers take it:
+     ``request`` falls, the own query becomes outstanding, ``recovering``
+     rises, the view of the active page is cleared and STATUS bit 15 is set.
+     The own query is loaded at ``E3`` if ``request`` was already low, and at
+     ``E4`` otherwise.
+  3. The ring side holds its view until both the synchronizer on ``rst_n``
+     has released (at ``R2``) and the synchronized reset state shows the core
+     out of reset. With ``clk`` running the view ends at ``R4``. If ``clk``
+     stops around the release, the view lasts until the core has left reset
+     and the two flops have passed that on.
+  4. At the first edge after the view has ended at which the synchronized
+     ``acknowledge`` is low (``R5`` at the earliest), the ring side raises its
+     own query. The core has seen ``request`` low by then, so it takes the
+     query and answers it with no active page and, unless it has already
+     answered a query that was on its way at the reset, the core reset bit.
+     The answer unlocks the free pages, and ``recovering`` and ``request``
+     fall.
+
+  If ``rst_n`` falls within the setup time of ``E1``, steps 1 and 2 can each
+  come one edge later, and a transfer at ``E1`` is either taken as without
+  the reset or refused. A swap taken there is dropped with the handshake. A
+  release within the setup time of ``R1`` can delay step 3 by one edge. From
+  ``E3`` until the answer, STATUS shows ``recovering``, ``request``, all four
+  pages locked, ``active_valid`` low and bit 15 set (interface specification,
+  Registers). The reset may be of any length, and ``clk`` may stop around it.
+
+  In revision 1.0 the ring side does not see a core reset itself. Its view
+  stays as it was until the next answer, and a request that was high across
+  the reset is answered with "no active page" and never applied. A reset while
+  ``acknowledge`` is high is the exception (design review, DR-17). The ring
+  side may already be taking the answer of the completed swap, so the reset
+  must last at least three ``ring_clk`` cycles and a query must follow it.
 
 Ring reset alone (``ring_rst_n``):
   The ring registers return to their reset values: all delay valid bits
@@ -492,20 +559,29 @@ delay SRAMs and the tap SRAM read port. ``ring_clk`` (10 ns) runs the ring
 interface and the tap SRAM write port. They are asynchronous. Only these
 signals cross:
 
-======================= ================ =================================
+======================= ================ ===================================
 signal                  direction        scheme
-======================= ================ =================================
+======================= ================ ===================================
 ``rst_n``               pin to clk       reset synchronizer
 ``ring_rst_n``          pin to ring_clk  reset synchronizer
+``rst_n`` (1.1)         pin to ring_clk  reset synchronizer, then two flops
+core reset state (1.1)  core to ring     two-flop synchronizer
 request                 ring to core     two-flop synchronizer
 query, next page, D'    ring to core     held while request is high
 acknowledge, armed      core to ring     two-flop synchronizer
 answer register         core to ring     held while acknowledge is high
 tap SRAM                ring to core     page lock and read enable
-======================= ================ =================================
+======================= ================ ===================================
 
 The timing constraints bound every crossing path to one ``ring_clk`` period
 with a maximum delay and no hold check.
+
+The ring side's synchronizer on ``rst_n`` asserts asynchronously, so its
+output passes two more ``ring_clk`` flops before the handshake registers take
+it, and all of them take it in the same edge. The core's reset state is the
+output of the core's own reset synchronizer. It keeps the ring side's view of
+the core reset until the core has really left reset, which matters when
+``clk`` stops around the release.
 
 Scan and clock gating
 ---------------------
@@ -523,7 +599,10 @@ gate of at least four registers: the delay line's pair and write data, the
 FIR's shadow history and any history kept as a register file, the page and
 configuration registers, and the ring staging registers. A gated register
 with a synchronous reset takes the reset into its gate enable (enable = load
-or reset), so that the reset acts when no load is decoded.
+or reset), so that the reset acts when no load is decoded. In revision 1.1
+the ring side's query flag, next page and D' are the exception. Their gate
+takes either reset only while ``request`` is low (Pages and swaps), and the
+reset lasts long enough for one such edge.
 
 Floorplan
 ---------
