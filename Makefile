@@ -14,6 +14,7 @@ $(error $(DESIGN) names no top module)
 endif
 endif
 BUILD := build/flow
+REVISION ?= 1.0
 HASH := $(BUILD)/hash
 REPORTS := $(BUILD)/reports
 SLOW_LIBS = $(foreach vt,RVT LVT,$(sort $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)))
@@ -27,9 +28,29 @@ export SYNTH_NETLIST := $(BUILD)/synth/$(TOP).v
 
 .PHONY: all synth floorplan pdn global_place place flow equivalence early check_floorplan check_tests vt_share bench_sim shadow_hold ring_chain ci clean_flow versions power_sources signoff FORCE
 .PHONY: check_utilization check_floorplan_final check_clock_tree check_fanout scan_shift reset_x_check latency_netlist project_checks
+.PHONY: signoff_revision
 .DELETE_ON_ERROR:
 
-all: handoff
+# Revision 1.1 is an ECO on the routed 1.0 block. Its RTL and testbench are 1.0's with the patches of
+# eco/ applied to a copy, and its layout starts from 1.0's finished database, so a make of its own
+# runs it with these settings.
+ECO_SOURCES := build/eco/src
+ECO_BUILD := build/eco/flow
+START_BUILD := build/flow
+ECO_MAKE = $(MAKE) --no-print-directory REVISION=1.1 BUILD=$(ECO_BUILD) DESIGN=$(ECO_SOURCES)/design.json THREADS=$(THREADS)
+ifeq ($(REVISION),1.1)
+SIGNOFF_CONFIG := signoff/$(TOP)_eco.toml
+SCAN_CHAIN_REPORT = $(REPORTS)/scan_chains_eco.rpt
+HANDOFF_FIGURES := doc/handoff_figures_1.1.rst
+TB_DIR := $(ECO_SOURCES)/tb
+else
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+SCAN_CHAIN_REPORT = $(REPORTS)/scan_chains_clone.rpt
+HANDOFF_FIGURES := doc/handoff_figures.rst
+TB_DIR := tb
+endif
+
+all: handoff eco_handoff
 
 # Content stamps: a stamp's date moves only when its file's content does, so a stage is redone
 # when what it reads has changed and not when a file was merely touched or rebuilt alike.
@@ -109,7 +130,7 @@ check_floorplan: $(BUILD)/place.odb
 # The same targets with the scan chains of the finished layout, where cloned registers have joined them
 check_floorplan_final: $(BUILD)/finish.odb
 	@mkdir -p $(REPORTS)
-	python3 scripts/check_floorplan.py --floorplan $(BUILD)/floorplan.def --placed $(BUILD)/place.def \
+	python3 scripts/check_floorplan.py --floorplan $(START_BUILD)/floorplan.def --placed $(START_BUILD)/place.def \
 		--final $(BUILD)/finish.def --settings flow/settings.tcl --instances $(BUILD)/instances.tcl --lef $(FLOORPLAN_LEFS) \
 		| tee $(REPORTS)/check_floorplan_final.rpt; exit $${PIPESTATUS[0]}
 
@@ -189,6 +210,15 @@ check_tests:
 		echo "shadow hold check did not fail on a bad input"; exit 1; fi; \
 	grep -m 1 "outside a fill" $(SIM)/shadow_bad/swap.log || { echo "shadow hold check missed the shadow write"; exit 1; }
 	@echo "shadow hold check fails on the bad input as it should"
+	@python3 scripts/hold_compare.py --before tests/cases/hold_compare_bad/before --after tests/cases/hold_compare_bad/after \
+		--changes tests/cases/hold_compare_bad/changes.rpt > $(REPORTS)/hold_compare_bad.rpt; status=$$?; \
+	if [ $$status -ne 1 ]; then cat $(REPORTS)/hold_compare_bad.rpt; echo "hold comparison did not fail on a bad input"; exit 1; fi; \
+	for item in scan_input_hold unchanged_endpoints rewired_endpoints; do \
+		grep -q "^FAIL  $$item:" $(REPORTS)/hold_compare_bad.rpt || { echo "hold comparison missed $$item"; exit 1; }; done
+	@echo "hold comparison fails on the bad input as it should"
+	@$(MAKE) --no-print-directory reset_sweep_1_0 > $(REPORTS)/reset_sweep_1_0.log 2>&1 \
+		|| { tail -20 $(REPORTS)/reset_sweep_1_0.log; echo "reset sweep did not fail on revision 1.0 as it should"; exit 1; }
+	@tail -1 $(REPORTS)/reset_sweep_1_0.log
 
 vt_share: $(SYNTH_NETLIST) $(BUILD)/place.odb
 	python3 scripts/vt_share.py $(SYNTH_NETLIST)
@@ -236,7 +266,7 @@ PROJECT_CHECKS := check_utilization check_floorplan_final check_clock_tree check
 
 check_utilization: $(BUILD)/finish.odb
 	@mkdir -p $(REPORTS)
-	python3 scripts/check_utilization.py --floorplan $(BUILD)/floorplan.def --final $(BUILD)/finish.def \
+	python3 scripts/check_utilization.py --floorplan $(START_BUILD)/floorplan.def --final $(BUILD)/finish.def \
 		--lef $(FLOORPLAN_LEFS) | tee $(REPORTS)/check_utilization.rpt; exit $${PIPESTATUS[0]}
 
 check_clock_tree: $(BUILD)/finish.odb $(BUILD)/views/$(TOP).spef
@@ -260,7 +290,7 @@ GATE_MODELS = $(NETLIST_CELL_MODELS) $(GATE_SIM)/lvt_cells.v
 
 scan_shift: $(BUILD)/views/$(TOP).v $(GATE_SIM)/lvt_cells.v
 	@mkdir -p $(REPORTS)
-	@python3 scripts/scan_shift.py --netlist $(ROUTED_NETLIST) --lef $(FLOORPLAN_LEFS) --report $(REPORTS)/scan_chains_clone.rpt \
+	@python3 scripts/scan_shift.py --netlist $(ROUTED_NETLIST) --lef $(FLOORPLAN_LEFS) --report $(SCAN_CHAIN_REPORT) \
 		--output $(GATE_SIM)/scan_shift_tb.sv | tee $(REPORTS)/scan_shift.rpt; exit $${PIPESTATUS[0]}
 	@$(call simulate_netlist,scan_shift_tb,$(GATE_SIM)/scan_shift_tb.sv $(ROUTED_NETLIST) $(SIM_MODELS),$(GATE_MODELS),,$(GATE_SIM)/scan_shift.log); \
 	status=$$?; grep "^chain\|^ERROR" $(GATE_SIM)/scan_shift.log | sed 's/^/      /' | tee -a $(REPORTS)/scan_shift.rpt; \
@@ -270,7 +300,7 @@ scan_shift: $(BUILD)/views/$(TOP).v $(GATE_SIM)/lvt_cells.v
 
 reset_x_check: $(BUILD)/views/$(TOP).v $(GATE_SIM)/lvt_cells.v
 	@mkdir -p $(REPORTS)
-	@$(call simulate_netlist,reset_x_tb,tb/reset_x_tb.sv $(ROUTED_NETLIST) $(SIM_MODELS),$(GATE_MODELS),,$(GATE_SIM)/reset_x.log); \
+	@$(call simulate_netlist,reset_x_tb,$(TB_DIR)/reset_x_tb.sv $(ROUTED_NETLIST) $(SIM_MODELS),$(GATE_MODELS),,$(GATE_SIM)/reset_x.log); \
 	status=$$?; if [ $$status -eq 0 ]; then result=PASS; else result=FAIL; fi; \
 	echo "$$result  reset_x: $$(grep "cycles checked" $(GATE_SIM)/reset_x.log), $$(tail -1 $(GATE_SIM)/reset_x.log)" \
 		| tee $(REPORTS)/reset_x_check.rpt; exit $$status
@@ -329,8 +359,9 @@ versions:
 clean_flow:
 	rm -rf $(BUILD)
 
-# Clock tree, routing, GDS and hand-off views
+# Clock tree, routing, GDS and hand-off views, and the ECO of revision 1.1
 include flow/backend.mk
+include flow/eco.mk
 
 # Feed points of the drop analysis, from the finished layout and the chip's M8 pitch (integration notes)
 POWER_SOURCES := signoff/$(TOP).power.toml
@@ -340,8 +371,14 @@ power_sources: $(BUILD)/finish.odb
 	@cmp -s $(BUILD)/power_sources.toml $(POWER_SOURCES) || \
 		{ echo "$(POWER_SOURCES) differs from the finished layout: copy $(BUILD)/power_sources.toml over it"; exit 1; }
 
-# The whole sign-off of the routed block, then the project's own checks; both must run to the end
-signoff: backend power_sources
-	@signoff run signoff/$(TOP).toml; status=$$?; \
+# The whole sign-off of one revision's routed block, then the project's own checks; both run to the end
+signoff_revision: backend power_sources
+	@signoff run $(SIGNOFF_CONFIG); status=$$?; \
 	$(MAKE) --no-print-directory project_checks; checks=$$?; \
-	echo "sign-off exit $$status, project checks exit $$checks"; [ $$status -eq 0 ] && [ $$checks -eq 0 ]
+	echo "revision $(REVISION): sign-off exit $$status, project checks exit $$checks"; [ $$status -eq 0 ] && [ $$checks -eq 0 ]
+
+# Both revisions: 1.0 from the frozen RTL and scripts, then the ECO on its routed database
+signoff:
+	@$(MAKE) --no-print-directory signoff_revision; first=$$?; \
+	$(MAKE) --no-print-directory eco_sources && $(ECO_MAKE) signoff_revision; second=$$?; \
+	echo "make signoff: revision 1.0 exit $$first, revision 1.1 exit $$second"; [ $$first -eq 0 ] && [ $$second -eq 0 ]

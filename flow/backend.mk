@@ -9,10 +9,13 @@ UNIT_PICTURE := $(BUILD)/$(TOP)_units.png
 
 .PHONY: clone cts route finish gds views picture unit_picture backend
 
-# Layout stages after placement
+# Layout stages after placement. Revision 1.1 makes its routed database by the ECO in flow/eco.mk.
+ifneq ($(REVISION),1.1)
 $(eval $(call layout_stage,clone,$(call stamps,$(BUILD)/place.odb $(BUILD)/instances.tcl),flow/scan.tcl))
 $(eval $(call layout_stage,cts,$(call stamps,$(BUILD)/clone.odb),flow/scan.tcl))
 $(eval $(call layout_stage,route,$(call stamps,$(BUILD)/cts.odb),))
+BACKEND_REPORTS = clone cts route finish
+endif
 $(eval $(call layout_stage,finish,$(call stamps,$(BUILD)/route.odb),))
 
 # GDS: the final DEF streamed with the kit's layers, and the cells' own layout merged in
@@ -60,18 +63,17 @@ $(UNIT_PICTURE): $(call stamps,$(BUILD)/finish.def scripts/unit_picture.py)
 
 # Figures of the back-end stages in one file
 backend: finish gds views picture unit_picture
-	@for stage in clone cts route finish; do cat $(REPORTS)/$$stage.rpt; done > $(REPORTS)/backend.rpt
+	@for stage in $(BACKEND_REPORTS); do cat $(REPORTS)/$$stage.rpt; done > $(REPORTS)/backend.rpt
 	@cat $(REPORTS)/finish_figures.rpt >> $(REPORTS)/backend.rpt
 	@cat $(REPORTS)/backend.rpt
 
 # Figures of the integration notes, regenerated from this build's views and reports; the committed
 # copy must match them. The chains are read from the report written when cloned registers joined them.
 .PHONY: handoff_figures handoff
-HANDOFF_FIGURES := doc/handoff_figures.rst
 handoff_figures: $(BUILD)/finish.odb $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP)_slow.lib $(VIEWS)/$(TOP)_fast.lib check_clock_tree
 	$(PYTHON_EXE) scripts/handoff_figures.py --slow-lib $(VIEWS)/$(TOP)_slow.lib --fast-lib $(VIEWS)/$(TOP)_fast.lib \
 		--lef $(VIEWS)/$(TOP).lef --sdc $(VIEWS)/$(TOP).sdc --clock-tree $(REPORTS)/check_clock_tree.rpt \
-		--scan-chains $(REPORTS)/scan_chains_clone.rpt --output $(BUILD)/handoff_figures.rst
+		--scan-chains $(SCAN_CHAIN_REPORT) --output $(BUILD)/handoff_figures.rst
 	@diff -u $(HANDOFF_FIGURES) $(BUILD)/handoff_figures.rst | head -40; \
 	cmp -s $(BUILD)/handoff_figures.rst $(HANDOFF_FIGURES) || \
 		{ echo "$(HANDOFF_FIGURES) differs from the build: copy $(BUILD)/handoff_figures.rst over it"; exit 1; }

@@ -22,7 +22,7 @@ UNITS = [
     ("sequencer", ["u_sequencer"], 0x393B79),
     ("page control", ["u_page_control"], 0xF5C000),
     ("ring interface", ["u_ring"], 0x17A589),
-    ("reset synchronizers", ["u_core_reset_sync", "u_ring_reset_sync"], 0x000000),
+    ("reset synchronizers", ["u_core_reset_sync", "u_ring_reset_sync", "u_core_reset_ring_sync"], 0x000000),
 ]
 UNIT_ORDER = {label: index for index, (label, _, _) in enumerate(UNITS)}
 CLOCK_TREE = "clock tree"
@@ -32,12 +32,14 @@ FILL = "fill cells"
 FLOW_CLASSES = [(CLOCK_TREE, 0x505050), (BUFFERS, 0xA8A8A8), (WELL_TAPS, 0xDADADA)]
 
 CLOCK_TREE_NAME = re.compile(r"clk(buf|load|inv)_")
-BUFFER_NAME = re.compile(r"(hold|rebuffer|load_slew|input|output|repeater|fanout|max_cap|max_length|wire|split)\d+$")
+BUFFER_NAME = re.compile(r"(hold|rebuffer|load_slew|input|output|repeater|fanout|max_cap|max_length|wire|split)\d+$"
+                         r"|hold_\w+_\d+$")
 WELL_TAP_NAME = re.compile(r"(TAP_TAPCELL|PHY_EDGE)_ROW_")
 FILL_NAME = re.compile(r"FILLER_")
-# Synthesis flattens the hierarchy, so only registers keep their path. Its own logic (_123_) and
-# the cells that the flow's remapping makes (remap12) are given a unit through their nets.
-TRACED_NAME = re.compile(r"_\d+_|remap\d+")
+# Synthesis flattens the hierarchy, so only registers keep their path. Its own logic (_123_, or
+# eco__123_ where an ECO brought it in) and the cells that the flow's remapping makes (remap12) are
+# given a unit through their nets.
+TRACED_NAME = re.compile(r"(eco_)?_\d+_|remap\d+")
 
 PIN_GROUPS = [
     ("sample in", ["in_*"]),
