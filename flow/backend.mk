@@ -58,7 +58,7 @@ $(PICTURE): $(call stamps,$(BUILD)/finish.def scripts/layout_picture.tcl)
 unit_picture: $(UNIT_PICTURE)
 $(UNIT_PICTURE): $(call stamps,$(BUILD)/finish.def scripts/unit_picture.py)
 	@echo "unit picture of $(TOP)"
-	@$(PYTHON_EXE) scripts/unit_picture.py --def $(BUILD)/finish.def --lef $(FLOORPLAN_LEFS) --output $@ \
+	@$(PYTHON_EXE) scripts/unit_picture.py --def $(BUILD)/finish.def --lef $(FLOORPLAN_LEFS) $(UNIT_PICTURE_ARGS) --output $@ \
 		> $(BUILD)/unit_picture.log 2>&1 || { tail -20 $(BUILD)/unit_picture.log; exit 1; }
 
 # Figures of the back-end stages in one file

@@ -21,6 +21,12 @@ eco_handoff: eco_sources backend
 # The reset sweep runs on revision 1.1's RTL and testbench
 reset_sweep reset_sweep_1_0: eco_sources
 	@$(ECO_MAKE) $@
+
+# The testbench runs of revision 1.1 in the simulator
+ECO_RUNS := eco_bench_sim eco_shadow_hold eco_ring_chain
+.PHONY: $(ECO_RUNS)
+$(ECO_RUNS): eco_%: eco_sources
+	@$(ECO_MAKE) $*
 endif
 
 ifeq ($(REVISION),1.1)
@@ -116,6 +122,7 @@ $(BUILD)/route.odb: $(call stamps,$(START_BUILD)/finish.odb $(BUILD)/eco_start_h
 	echo "eco $$(( $$(date +%s) - start )) s" >> $(REPORTS)/runtimes.txt
 	@head -5 $(REPORTS)/eco_changes.rpt
 BACKEND_REPORTS = route finish eco_changes
+UNIT_PICTURE_ARGS = --changes $(REPORTS)/eco_changes.rpt
 
 # The [frozen] table of the ECO's sign-off configuration, generated from the change report; the
 # committed copy must match it

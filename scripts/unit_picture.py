@@ -29,6 +29,8 @@ CLOCK_TREE = "clock tree"
 BUFFERS = "buffers added by the flow"
 WELL_TAPS = "tap and edge cells"
 FILL = "fill cells"
+ECO = "cells added by the ECO"
+ECO_COLOR = 0xFF00FF
 FLOW_CLASSES = [(CLOCK_TREE, 0x505050), (BUFFERS, 0xA8A8A8), (WELL_TAPS, 0xDADADA)]
 
 CLOCK_TREE_NAME = re.compile(r"clk(buf|load|inv)_")
@@ -302,11 +304,13 @@ class Canvas:
         return width_pixels
 
 
-def draw(path, dbu, die, components, classes, pins, sizes, blocks, design):
+def draw(path, dbu, die, components, classes, pins, sizes, blocks, design, added):
     canvas = Canvas(dbu)
     um = canvas.um
     x0, y0, x1, y1 = die
     colors = {label: color for label, _, color in UNITS} | dict(FLOW_CLASSES)
+    if added:
+        colors[ECO] = ECO_COLOR
 
     # Cells by class, merged so that a unit reads as one area
     cell_layers = {label: canvas.layer(color) for label, color in colors.items()}
@@ -319,10 +323,13 @@ def draw(path, dbu, die, components, classes, pins, sizes, blocks, design):
         box = placed_box(component, sizes, dbu)
         if component[0] in blocks:
             macros.append((name, kind, box))
+        elif name in added:
+            regions[ECO].insert(box.enlarged(um(0.3), um(0.3)))
         else:
             regions[kind].insert(box)
-    for kind, region in regions.items():
-        canvas.add(cell_layers[kind], region.merged())
+    # The ECO's cells go on top, each a little larger so that a single cell shows
+    for kind in sorted(regions, key=lambda kind: kind == ECO):
+        canvas.add(cell_layers[kind], regions[kind].merged())
 
     # Macros, tinted in their unit's colour and named along their long side
     macro_layers = {}
@@ -395,7 +402,8 @@ def draw(path, dbu, die, components, classes, pins, sizes, blocks, design):
             canvas.add(pin_layer, block.moved(anchor.x, anchor.y))
 
     # Legend beside the east pin labels
-    counts = Counter(kind for kind in classes.values() if kind != FILL)
+    counts = Counter(kind for name, kind in classes.items() if kind != FILL and name not in added)
+    counts[ECO] = sum(name in added for name in classes)
     left = max(canvas.top.bbox().right, x1) + um(10)
     text_layer = canvas.layer(0x000000)
     grey_layer = canvas.layer(0x606060)
@@ -406,7 +414,7 @@ def draw(path, dbu, die, components, classes, pins, sizes, blocks, design):
     size = f"{(x1 - x0) / dbu:.3f} x {(y1 - y0) / dbu:.3f} um, north up"
     canvas.add(grey_layer, text_region([size], SMALL_TEXT, dbu).moved(left, y))
     y -= round(1.5 * step)
-    rows = [(label, colors[label]) for label, _, _ in UNITS] + list(FLOW_CLASSES)
+    rows = [(label, colors[label]) for label, _, _ in UNITS] + list(FLOW_CLASSES) + ([(ECO, ECO_COLOR)] if added else [])
     names = [text_region([label], TEXT, dbu) for label, _ in rows]
     count_right = left + um(6) + max(name.bbox().width() for name in names) + um(22)
     for (label, color), name in zip(rows, names):
@@ -428,6 +436,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True, help="finished DEF")
     parser.add_argument("--lef", nargs="+", required=True, help="cell and macro LEF files")
     parser.add_argument("--output", required=True, help="PNG to write")
+    parser.add_argument("--changes", help="an ECO's change report, whose added cells are drawn on top")
     args = parser.parse_args()
 
     try:
@@ -438,7 +447,16 @@ def main():
         prefixes = {prefix: label for label, group, _ in UNITS for prefix in group}
         classes, traced = classify(components, prefixes)
         trace(components, classes, traced, nets, outputs)
-        width = draw(args.output, dbu, die, components, classes, pins, sizes, blocks, design)
+        added = set()
+        if args.changes:
+            with open(args.changes) as handle:
+                added = {line.split()[1] for line in handle if line.startswith("added ")}
+            if not added:
+                raise PictureError(f"{args.changes} lists no added cell")
+            missing = sorted(name for name in added if name not in components)
+            if missing:
+                raise PictureError(f"{len(missing)} added cells are not in the layout, among them {', '.join(missing[:5])}")
+        width = draw(args.output, dbu, die, components, classes, pins, sizes, blocks, design, added)
     except PictureError as error:
         sys.exit(f"unit picture: {error}")
 
