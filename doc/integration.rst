@@ -13,6 +13,27 @@ timing of the models and scan chain lengths) are generated from the build
 and collected under Figures of the build at the end. The text below refers
 to those tables by name.
 
+Revisions
+---------
+
+Two revisions of the block are handed over. Revision 1.0 is the first
+release. Revision 1.1 is an ECO on its routed layout that changes what a
+core reset does to the page swap handshake (design review, DR-17) and adds
+hold margin on the scan inputs. For the chip, 1.1 differs from 1.0 in two
+ways only:
+
+- A core reset may have any length and may start at any time, also while
+  ``clk`` is stopped, and each copy comes to report it in STATUS without a
+  firmware query (Resets below). Revision 1.0 needs a core reset of at
+  least three ``ring_clk`` cycles and a query after it.
+- The scan inputs have more hold margin, so that flat chip timing, which
+  takes a few picoseconds of hold from a block, leaves them positive (Scan
+  below).
+
+The outline, the pins and their order, the power grid, the latency and the
+port budgets are the same in both revisions, so a chip floorplan made for
+one takes the other. The figures of both builds are at the end.
+
 Outline and pins
 ----------------
 
@@ -202,21 +223,33 @@ Resets
 synchronizes each of them with two flops of its own clock, and a domain
 leaves reset on the second rising edge of its clock after the pin rises
 (specification, Resets alone). The block's constraints bound the path from
-each reset pin to one period of its clock, so the models carry a setup arc
-for it and no hold arc. Both clocks must run while a reset is released.
+each reset pin to one period of ``clk`` or ``ring_clk``, so the models carry
+a setup arc for it and no hold arc. In revision 1.0 both clocks must run
+while a reset is released.
 
-``rst_n`` must stay low for at least three ``ring_clk`` cycles (34 ``clk``
-cycles), and firmware must query every copy whose core was reset before it
-trusts that copy's status. A shorter core reset while a swap is being
-answered can change the answer while the ring side takes it, and even a
-long one can leave the ring side with the answer of the swap that the reset
-then undid (design review, DR-17).
+In revision 1.1 a core reset may be of any length, and ``clk`` may stop
+around it. The ring side of each copy sees the core reset through its own
+synchronizer on ``rst_n``, drops the page swap handshake, and runs its own
+query once the core has left reset, so STATUS comes to show no active page
+and the core reset bit (bit 15) without a firmware query. Until that query
+is answered, ``recovering`` is high and the copy refuses swap packets, tap
+writes and delay writes. Firmware waits for ``recovering`` to fall before it
+clears bit 15, or the answer sets the bit again. A swap that was under way
+when the core was reset is lost and must be sent again (interface
+specification, Outcomes where requests meet).
+
+In revision 1.0, ``rst_n`` must stay low for at least three ``ring_clk``
+cycles (34 ``clk`` cycles), and firmware must query every copy whose core
+was reset before it trusts that copy's status. A shorter core reset while a
+swap is being answered can change the answer while the ring side takes it,
+and even a long one can leave the ring side with the answer of the swap that
+the reset then undid (design review, DR-17).
 
 At power-up both resets are asserted and then released, in either order.
 If ``ring_rst_n`` is released first, the ring side's own query waits until
 the core leaves reset, which then answers it with no active page. If
 ``rst_n`` comes first, the query finds the core idle. Both end in the same
-state. After that:
+state, in revision 1.1 with bit 15 set. After that:
 
 1. Firmware reads STATUS from all sixteen copies until ``recovering`` is
    low on every one.
@@ -246,6 +279,15 @@ The chip can drive ``scan_en`` of all copies from one buffer tree. It has no
 timing arc in the models because the block's constraints treat it as a
 constant of each mode, so the chip must let it settle before the first
 shift or capture edge.
+
+In revision 1.1 a delay cell stands ahead of the first flop of each chain,
+where the path from ``scan_in[k]`` was one buffer long. Sign-off reads the
+block's hold slack on the scan inputs at FF as 18.3 ps in 1.1, against
+2.7 ps in 1.0 (run records ECO of revision 1.1 and Closure of the routed
+block), so flat chip timing, which takes a few picoseconds of hold from a
+block, leaves it positive. The models' hold times on the scan inputs fall by
+about the same amount (table Inputs). Chain 8 has four more flops in 1.1,
+the synchronizers that the ECO adds (table Scan chains).
 
 The chip may join chain ``k`` of all sixteen copies in series or bring the
 chains out separately. In R0 a series link runs from ``scan_out[k]`` of
@@ -298,9 +340,12 @@ block's drop is an estimate as well.
 Hand-off
 --------
 
-``make handoff`` builds every view under ``build/flow`` and checks the
-figures of these notes against the build. The views are build files and
-are never committed.
+``make handoff`` builds every view of revision 1.0 under ``build/flow`` and
+checks the figures of these notes against the build. ``make eco_handoff``
+does the same for revision 1.1 under ``build/eco/flow``, after the 1.0
+layout that its ECO starts from, and ``make`` builds both. The views are
+build files and are never committed. The table names the files of 1.0, and
+those of 1.1 have the same names in their own folder.
 
 =============== ==================== ===================================== ======================================
 view            make target          contents                              rests on
@@ -327,7 +372,8 @@ SDC             ``views``            ``views/subband_convolver.sdc``,      ``con
                                      trees left them                       in ``constraints/shift.sdc``
 figures         ``handoff_figures``  the tables below, regenerated and     the views, the clock tree report and
                                      compared with                         the scan chain report
-                                     ``doc/handoff_figures.rst``
+                                     ``doc/handoff_figures.rst`` (1.1:
+                                     ``doc/handoff_figures_1.1.rst``)
 =============== ==================== ===================================== ======================================
 
 Timing through the SRAMs, the power and the drop rest on the SRAMs'
@@ -341,4 +387,12 @@ arithmetic and the swap rules of the specification bit for bit.
 Figures of the build
 --------------------
 
+Revision 1.0
+~~~~~~~~~~~~
+
 .. include:: handoff_figures.rst
+
+Revision 1.1
+~~~~~~~~~~~~
+
+.. include:: handoff_figures_1.1.rst

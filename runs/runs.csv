@@ -9,3 +9,4 @@ signoff_first,245ba8c,sign-off,29.3,0,-1.4,0,0,7557,5 checks failed: crossings; 
 signoff_pass,ac97c4b,sign-off,19.6,0,15.8,0,0,7665,SIGNOFF PASS; IR drop 2.59%; power 57.4 mW
 signoff_closure,50eac21,sign-off,29.7,0,2.7,0,0,7566,SIGNOFF PASS; IR drop 2.59%; power 56.4 mW; 10056 scan stages
 release_1.0,b9ffa41,release,29.7,0,2.7,0,0,7566,make signoff and --release from a clean clone: SIGNOFF PASS 29 passed; 0 of 9 project checks failed; 31.8 + 20 min
+eco_1.1,39ff9c0,ECO sign-off,29.7,0,14.0,0,0,7582,SIGNOFF PASS 29 passed with [frozen] and goals; 289 cells added; 90 removed; 572 nets rerouted; scan input hold 18.3 ps at FF

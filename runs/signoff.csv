@@ -15,3 +15,19 @@ subband_convolver,setup_slack_ns,0.029727
 subband_convolver,synth_cells,41988
 subband_convolver,timed_endpoints,41700
 subband_convolver,wire_length_um,223506
+subband_convolver_eco,bench_cycles,26433
+subband_convolver_eco,bench_output_samples_per_cycle,1
+subband_convolver_eco,bench_pipeline_stages,33
+subband_convolver_eco,cell_area_um2,7581.56
+subband_convolver_eco,core_area_um2,19200.1
+subband_convolver_eco,die_area_um2,20883.9
+subband_convolver_eco,excepted_endpoints,108
+subband_convolver_eco,exceptions,9
+subband_convolver_eco,hold_slack_ns,0.013991
+subband_convolver_eco,max_delays_ns,10.889
+subband_convolver_eco,period_ns,0.889
+subband_convolver_eco,power_mw,56.402
+subband_convolver_eco,setup_slack_ns,0.029715
+subband_convolver_eco,synth_cells,41714
+subband_convolver_eco,timed_endpoints,41722
+subband_convolver_eco,wire_length_um,224787

@@ -1,0 +1,233 @@
+ECO of revision 1.1
+===================
+
+Revision 1.1 fixes DR-17 (design review): a core reset during the page swap
+handshake could change the answer while the ring side took it, and left the
+ring side showing a page that the core had dropped. The fix was reviewed
+before its RTL was written (DR-18 to DR-23), and it was laid out as an ECO on
+the routed database of release 1.0, which ``make`` still rebuilds from the
+frozen RTL and scripts. The ECO also raises the hold slack of the scan
+inputs. All figures below are from the build of commit ``39ff9c0`` and its
+sign-off run, unless a line names another.
+
+The patch
+---------
+
+``eco/rtl.patch`` changes three files of the RTL:
+
+- ``ring_interface.sv``: the ring side sees the core reset through the
+  output of a new reset synchronizer on ``rst_n`` in the ``ring_clk``
+  domain and through the core's own reset state, each behind a two-flop
+  ``sync_cell``. While it sees the reset it drops ``request``, takes no
+  answer, clears its view of the active page, sets STATUS bit 15 and
+  prepares its own query, which it raises once the core has left reset.
+  Swap packets, tap writes and delay writes are refused from the first
+  ``ring_clk`` edge of the synchronizer on ``rst_n``. After either reset the
+  own query is loaded only once ``request`` is low.
+- ``page_control.sv``: the core no longer answers a request that was high
+  across its reset, and it arms nothing until its first answer after a
+  reset.
+- ``subband_convolver.sv``: the new synchronizer and its connections.
+
+``eco/tests.patch`` adds the run ``+test=reset_sweep`` to the testbench, the
+answer hold check that ``make reset_sweep`` binds into it, and the 1.1
+outcomes of the existing runs. ``make eco_sources`` applies both patches to a
+copy under ``build/eco/src``.
+
+The reset sweep
+---------------
+
+``make reset_sweep`` starts a core reset, and separately a ring reset, in
+every ``clk`` cycle from three ring edges before ``request`` rises to the
+cycle in which ``acknowledge`` falls, for a swap and for a query, with every
+length from 1 to 40 cycles and at three ``clk`` to ``ring_clk`` phases. Each
+case checks the outcome of the specification through the ports, with no
+query from the testbench, and a transfer in the first cycle after the reset
+ends. The bound-in check requires the answer to be unchanged for a whole
+``ring_clk`` period before every edge at which the ring side takes it::
+
+  reset sweep windows in cycles: swap 229 218 218, query 71 72 72
+  PASS  reset_sweep: 70400 cases, 77648 answer takes checked
+        8 processes, 94 s
+
+On the RTL of 1.0, which ``rtl/`` keeps, the swap's answer part with resets
+of 18 cycles fails (``make reset_sweep_1_0``, one of the bad-input cases of
+``make check_tests``), with 49 errors, among them::
+
+  core reset of 18 cycles in swap cycle 193 (answer), phase 0: STATUS 8230 at the bound, expected a000
+  answer changed from 00101 to 10000 at 4814.380 ns, 1.271 ns before the ring_clk edge at which the ring side took it
+  answer changed from 00101 to 10000 at 5155.756 ns, 0.382 ns before the ring_clk edge at which the ring side took it
+
+The second line is DR-17 itself: the core loads its "no active page" answer
+(``10000``) while the ring side, still holding the old ``acknowledge`` in its
+synchronizer, takes the completed swap's answer (``00101``, page 1).
+
+The ECO
+-------
+
+The patched RTL is synthesized with the same script as 1.0. The cones of
+the changed registers are found by rounds of equivalence between the 1.0
+synthesized netlist, with the cones found so far brought in, and the 1.1
+netlist, paired register by register (``flow/eco.mk``)::
+
+  round 1: 0 changed points, 6 registers added, 5 cone gates, 0 pins rewired, 0 old gates swept
+  round 2: 28 changed points, 6 registers added, 182 cone gates, 28 pins rewired, 61 old gates swept
+  round 3: 32 changed points, 6 registers added, 210 cone gates, 32 pins rewired, 69 old gates swept
+  round 4: 36 changed points, 6 registers added, 215 cone gates, 36 pins rewired, 86 old gates swept
+  round 4: the 1.0 netlist with the cones is equal to the 1.1 netlist
+
+``flow/eco.tcl`` then works on the finished 1.0 database. It removes the
+fill, adds the 215 gates and 6 registers, rewires the 36 pins, and sweeps the
+90 gates of the old cones (hold buffers among them) that drive nothing. The
+four new ``sync_cell`` flops become scan flops and join chain 8 ahead of the
+nearest chain flop that has no register copy. New cells start at the centre
+of what they connect to, and detailed placement legalizes them while every
+start cell is locked. Only the touched nets lose their wires and are routed
+again. The two flops of the new reset synchronizer take the leaf clock net
+of the ring side's existing one.
+
+Hold is then mended by delay cells, in rounds of routing and extraction,
+against the start layout's slack at every register and macro input, read in
+a session of its own (``flow/eco_start.tcl``) on the same SPEF path as the
+finish stage. The first flop of each scan chain must gain 12 ps, a pin of a
+new register must have 20 ps, and every other pin must keep its slack up to
+a ceiling. Seven rounds added 68 delay cells, 63 pins got one or two, and the
+last round found no pin short.
+
+========================== ======
+change                     count
+========================== ======
+cells added                289
+  cone gates and registers 221
+  hold delay cells         68
+cells removed              90
+pins rewired               36
+flops added to chain 8     4
+cells moved or resized     0
+nets rerouted (sign-off)   572
+========================== ======
+
+The picture ``runs/eco_1.1.png`` shows the added cells on top of the
+placement by unit: most lie beside the ring interface and page control on
+the west edge, and the scan input delay cells by the first flop of each
+chain in the north.
+
+The ECO stage takes about 40 seconds on 8 threads, and the rounds of
+equivalence about a minute. Run twice, it gave the same change report and
+the same routed DEF.
+
+Sign-off
+--------
+
+``signoff/subband_convolver_eco.toml`` includes the locked limits and the
+power sources of 1.0, and a ``[frozen]`` table generated from the change
+report (``signoff/subband_convolver_eco.frozen.toml``, checked against the
+build by ``make eco_frozen``), whose start is the finished 1.0 DEF. It keeps
+ports, pins, pin order, outline, placement and the clock tree, and lists the
+90 removed cells and the 6 registers added to the clock tree under
+``except``. Its own goals bound the added, removed, moved and resized cells
+and the rerouted nets. One whole run with ``--record`` ended::
+
+  PASS  frozen       7 of 7 items passed
+        note: placement: frozen.except allows 90 changes
+        note: clock_tree: frozen.except allows 6 changes
+  PASS  goals        10 of 10 items passed
+  PASS  mutants      2 of 2 items passed
+  PASS  rtl          7 of 7 items passed
+        note: not a full proof: 1446 of 31417 compare points rest on 20000 random cycles
+  figures: ... power_mw=56.402 period_ns=0.889 setup_slack_ns=0.029715 hold_slack_ns=0.013991 ...
+  SIGNOFF PASS subband_convolver_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+=================================== ============================ ============================
+figure                              1.0 (``50eac21``)            1.1
+=================================== ============================ ============================
+setup, func at SS (ps)              +29.7                        +29.7
+setup path                          ``u_fir.imag_tap_q[6][0]``   the same
+                                    to ``u_fir.ad[6][22]``
+hold, FF (ps)                       +2.7                         +14.0
+hold path                           ``scan_in[0]`` to the head   ``u_fir.ad[6][2]`` to
+                                    of chain 0                   ``u_fir.real_tap_q[6][8]``
+                                                                 (scan), 14.0 ps in 1.0 too
+hold on the scan inputs, FF (ps)    +2.7                         +18.3
+setup, shift at SS (ns)             +4.99                        +5.05
+shift path                          ``ring_in_data[12]`` to      ``ring_in_data[12]`` to
+                                    ``ring_out_data[11]``        ``ring_out_data[1]``
+synthesized cells                   41,988                       41,714
+cell area (um2)                     7,566                        7,582
+wire length (mm)                    224                          225
+static IR drop (%)                  2.59                         2.59
+power on the workload (mW)          56.4                         56.4
+scan chain stages                   10,056                       10,060
+=================================== ============================ ============================
+
+The power is unchanged to the last digit shown because the new logic sits
+in the ring domain and the handshake, which the workload hardly switches.
+
+Hold against 1.0
+----------------
+
+``make hold_compare`` (a project check of 1.1) reads the endpoint slack of
+both sign-off runs in every mode and corner. The scan inputs gained 15.6 ps
+at FF (worst 18.3 ps, ``scan_in[0]``). No other endpoint ended more than
+1 ps worse than in 1.0, counting slack above 50 ps as 50 ps: 102 of the
+124,776 endpoint checks lost more than 1 ps but kept over 50 ps, among them
+a path of the FIR from 200.6 to 188.4 ps at SS, whose nets the router moved
+beside the new wires. We read the requirement this way because a hold path
+with more than ten times the few picoseconds that flat chip timing takes is
+not at risk. Without that ceiling the check would fail on those 102. The
+ten worst hold paths after the ECO, one for each endpoint over modes and
+corners::
+
+  14.0 ps  func  FF  u_fir.real_tap_q[6][8]$_DFF_P_/SI  from u_fir.ad[6][2]$_DFF_P_/QN
+  14.1 ps  func  FF  u_fir.imag_tap_q[6][0]$_DFF_P_/SI  from u_fir.real_tap_i[6][7]$_DFF_P_/QN
+  15.0 ps  func  FF  u_fir.imag_tap_i[6][5]$_DFF_P_/SI  from u_fir.operand_i[6][4]$_DFF_P__clone1/QN
+  15.5 ps  func  FF  u_page_control.strobe$_DFF_P_/D  from frame_strobe
+  16.1 ps  func  FF  u_delay_line.pairing[9]$_DFF_P_/SI  from u_delay_line.bank_address[0][5]$_DFF_P_/QN
+  16.4 ps  func  FF  u_sample_input.x_q[0]$_SDFF_PP0_/D  from in_q[0]
+  16.5 ps  func  FF  u_fir.bc[6][5]$_DFF_P_/SI  from u_fir.imag_tap_i[6][7]$_DFF_P_/QN
+  16.6 ps  func  FF  u_sample_input.x_q[1]$_SDFF_PP0_/D  from in_q[1]
+  16.7 ps  func  FF  u_delay_line.u_bank0.u_macro/addr_in[4]  from u_delay_line.bank_address[0][4]$_DFF_P_/QN
+  16.9 ps  func  FF  u_fir.ad[6][5]$_DFF_P_/SI  from u_fir.operand_i[6][2]$_DFF_P__clone1/QN
+
+All ten are paths that the ECO did not touch. Nine have the slack that they
+had in 1.0, and the frame strobe's gained 1.1 ps (14.4 ps in 1.0).
+
+The first attempts showed why the hold rounds work as they do. Comparing
+the slack of a live session, after extraction, with the start layout's SPEF
+flagged 14,105 pins, because the two paths give slightly different
+parasitics, and the rounds would have added 15,795 delay cells. Reading the
+start slack from a SPEF and the ECO's through a SPEF as well, as the finish
+stage does, left 40 to 70 pins to mend. The flow's timer reads up to 6 ps
+more hold slack than sign-off's on the same paths, so the flow holds pins
+to a ceiling of 60 ps, which gives 50 ps at sign-off. Padding one write data
+pin of the tap register files sped up its siblings on the same source net,
+which took seven rounds to settle.
+
+Project checks of 1.1
+---------------------
+
+``make project_checks`` on the 1.1 build runs the nine checks of 1.0 and
+three of the ECO's: the ``[frozen]`` table against the change report, the
+hold comparison and the whole reset sweep. Among them, the scan shift
+simulation shifted all nine chains end to end (chain 8 now 133 stages), the
+reset check saw no unknown output after reset, the latency on the routed
+netlist is 95 and 2,127 cycles as before, and ``make equivalence_final``
+proved the routed 1.1 netlist equal to the patched RTL (835 of 835 points
+against the RTL, 41,099 of 41,099 between the folded and the routed
+netlist, 0 undecided). The run and its times are in ``runs/release_1.1.rst``.
+
+Not checked, or open
+--------------------
+
+- The reset sweep runs with ``clk`` running. No run stops ``clk`` around a
+  core reset (DR-20), and zero-delay simulation cannot show the split
+  ``ring_clk`` edge that the synchronous copies of the core reset guard
+  against (DR-19). Two of the hand mutants of the fix survive for these
+  reasons: dropping the core's reset state from the ring side's view, and
+  loading the own query while ``request`` is high.
+- The comment on the reset constraints in ``constraints/common.sdc`` says
+  that the reset pins reach only their reset synchronizers. In 1.1 ``rst_n``
+  also reaches the ring side's, and the same maximum delay bounds it. The
+  file is 1.0's and stays unchanged, and sign-off's ``constrained`` and
+  ``crossings`` checks passed on 1.1.
+- The hold rule is met with the 50 ps ceiling described above.
