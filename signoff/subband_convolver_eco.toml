@@ -67,12 +67,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
-# Both resets are asynchronous inputs, each synchronized in its own domain
+# Both resets are asynchronous inputs into reset synchronizers: ring_rst_n in the ring_clk domain,
+# and rst_n in the clk domain and, for the ring side's view of the core reset, in the ring_clk domain
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
-reason = "asynchronous reset inputs into reset_sync"
+reason = "asynchronous reset inputs into reset_sync; rst_n has one in each clock domain"
 
 # Registers that the layout flow clones from placed timing, so that no data-path flop drives more
 # than 32 loads. The check of the final netlist against the synthesized one proves every copy; the
