@@ -10,3 +10,4 @@ signoff_pass,ac97c4b,sign-off,19.6,0,15.8,0,0,7665,SIGNOFF PASS; IR drop 2.59%; 
 signoff_closure,50eac21,sign-off,29.7,0,2.7,0,0,7566,SIGNOFF PASS; IR drop 2.59%; power 56.4 mW; 10056 scan stages
 release_1.0,b9ffa41,release,29.7,0,2.7,0,0,7566,make signoff and --release from a clean clone: SIGNOFF PASS 29 passed; 0 of 9 project checks failed; 31.8 + 20 min
 eco_1.1,39ff9c0,ECO sign-off,29.7,0,14.0,0,0,7582,SIGNOFF PASS 29 passed with [frozen] and goals; 289 cells added; 90 removed; 572 nets rerouted; scan input hold 18.3 ps at FF
+release_1.1,52c11ca,release,29.7,0,14.0,0,0,7582,make signoff from a clean clone: 1.0 SIGNOFF PASS 29 passed and 0 of 9 project checks failed; 1.1 SIGNOFF PASS 30 passed and 0 of 12 failed; --release on 1.1 SIGNOFF PASS; 66.6 + 21 min
