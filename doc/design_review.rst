@@ -175,7 +175,8 @@ and held.
      - ``reset_sweep`` (a core reset started in every phase of a swap and a
        query handshake), and the whole sweep with ``make reset_sweep``. On
        the 1.0 RTL it fails at the 18-cycle core reset, where the answer
-       changes 0.8 ns before the ``ring_clk`` edge that takes it.
+       changes 1.3 ns and 0.4 ns before the ``ring_clk`` edge that takes
+       it (``make reset_sweep_1_0``, run record ECO of revision 1.1).
    * - DR-18
      - moderate
      - With the ring side dropping the handshake on a core reset, a swap
