@@ -171,7 +171,7 @@ both sign-off runs in every mode and corner. The scan inputs gained 15.6 ps
 at FF (worst 18.3 ps, ``scan_in[0]``). No other endpoint ended more than
 1 ps worse than in 1.0, counting slack above 50 ps as 50 ps: 102 of the
 124,776 endpoint checks lost more than 1 ps but kept over 50 ps, among them
-a path of the FIR from 200.6 to 188.4 ps at SS, far from the ECO's cells.
+a path inside the FIR from 200.6 to 188.4 ps at SS.
 Its cause was not traced. We read the requirement this way because a hold path
 with more than ten times the few picoseconds that flat chip timing takes is
 not at risk. Without that ceiling the check would fail on those 102. The
