@@ -9,9 +9,10 @@ DR-16). DR-17 was found after the sign-off of revision 1.0, when a bench
 case was made to reset the core while ``acknowledge`` is really high, and
 revision 1.1 fixes it. The change for 1.1 was reviewed before its RTL was
 written, by a reviewer who had only the requirements, the specification and
-the proposed change. DR-18 to DR-23 are the faults found there. The table
-keeps each finding with the fix now in the specification and the test or run
-that covers it. Bench runs are named by their ``+test`` argument.
+the proposed change. DR-18 to DR-23 are the faults found there, and DR-24
+came from a reading of the released revision 1.1. The table keeps each
+finding with the fix now in the specification and the test or run that
+covers it. Bench runs are named by their ``+test`` argument.
 
 Area, macro fit, pin counts per edge, port timing, the SRAM read paths, the
 clock tree, the power grid and flop fanout were recomputed in the first round
@@ -208,7 +209,8 @@ and held.
        edge. Swap packets, tap writes and delay writes are refused from the
        first ``ring_clk`` edge of the synchronizer on ``rst_n``. A transfer at
        that edge can still be taken only if ``rst_n`` falls within its setup
-       time (specification, Resets alone).
+       time (specification, Resets alone), and then the refused bit need not
+       agree with it (DR-24).
      - ``reset_sweep`` and ``make reset_sweep`` (resets at several
        ``clk`` to ``ring_clk`` phases, and a swap packet, a tap write and a
        STATUS read in the first ring cycle after the ring side sees the core
@@ -263,3 +265,24 @@ and held.
      - ``make reset_sweep``, whose bound-in check finds no answer that
        changed within one ``ring_clk`` period before a take and no take
        while the ring side sees the core reset.
+   * - DR-24
+     - minor
+     - The ring side's synchronizer on ``rst_n`` asserts its output
+       asynchronously, and that output locks all four pages and feeds the
+       refusal logic with no flop between. If ``rst_n`` falls within the
+       setup time of the first ``ring_clk`` edge after it, the registers that
+       take a transfer at that edge and the sticky refused bit each sample
+       the lock on their own. A delay write is made or not, and the refused
+       bit is set or not, so the write can be made and reported as refused,
+       or refused and not reported. A tap write has the same four outcomes,
+       and because its write enable and its address and field registers also
+       decide apart, it can write the new tap at the page, band and field of
+       the previous tap write. A swap there is dropped with the handshake
+       whatever the refused bit shows.
+     - No RTL change in revision 1.1. The specification (Resets alone) gives
+       the outcomes at that edge. The integration notes (Resets) give the rule
+       for firmware: after a core reset it waits for ``recovering`` to fall,
+       clears the refused bit, writes the delays and taps of the pages it
+       will use again, and reads STATUS once more before it sends a swap.
+     - None. In RTL simulation the lock reaches every register in the same
+       edge, so the split outcomes cannot be shown there.

@@ -25,7 +25,9 @@ ways only:
 - A core reset may have any length and may start at any time, also while
   ``clk`` is stopped, and each copy comes to report it in STATUS without a
   firmware query (Resets below). Revision 1.0 needs a core reset of at
-  least three ``ring_clk`` cycles and a query after it.
+  least three ``ring_clk`` cycles and a query after it. After a core reset
+  of 1.1, firmware writes the taps and delays of the pages it will use
+  again, unless no write can have met the reset.
 - The scan inputs have more hold margin, so that flat chip timing, which
   takes a few picoseconds of hold from a block, leaves them positive (Scan
   below).
@@ -237,6 +239,34 @@ writes and delay writes. Firmware waits for ``recovering`` to fall before it
 clears bit 15, or the answer sets the bit again. A swap that was under way
 when the core was reset is lost and must be sent again (interface
 specification, Outcomes where requests meet).
+
+A tap or delay write that is due at the first ``ring_clk`` edge after
+``rst_n`` falls, with ``rst_n`` falling within that edge's setup time, has
+no defined result in 1.1. The write may be made or not, and the refused bit
+(STATUS bit 13) may be set or not, each on its own, and a tap write may land
+at the page, band and field of the copy's previous tap write (specification,
+Resets alone, and design review, DR-24). A swap packet there is dropped in
+any case, and only its refused bit is uncertain. STATUS cannot show which
+write met that edge, and a core reset clears neither the taps nor the delays
+and their valid bits (only a ring reset clears the valid bits). So after
+every core reset of a copy, firmware treats the taps and delays of that copy
+as unknown and does this before it sends the next swap:
+
+1. Read STATUS until ``recovering`` (bit 7) is low. The copy refuses every
+   tap write, delay write and swap packet from the first ``ring_clk`` edge
+   after ``rst_n`` falls until the answer to its own query, which with
+   ``clk`` running comes at the eighth ``ring_clk`` edge after ``rst_n``
+   rises at the earliest.
+2. Write ``A000`` to CLEAR, which clears the refused and core reset bits.
+3. Write DELAY p and every tap again for each page that the copy will use,
+   the page that was active before the reset included.
+4. Read STATUS. The refused bit must be low. If it is set, one of the writes
+   was refused, and the steps start over.
+
+When the chip resets a core on firmware's command, step 3 can be left out if
+firmware sends no tap or delay write to that copy after a read of it, and has
+``rst_n`` lowered only once the read's reply has come back. Every write to
+the copy has then taken effect before the reset.
 
 In revision 1.0, ``rst_n`` must stay low for at least three ``ring_clk``
 cycles (34 ``clk`` cycles), and firmware must query every copy whose core

@@ -286,9 +286,11 @@ short, with a request still on its way           The request reaches the core af
                                                  anyway.
 swap packet, tap write or delay write            Refused with the sticky refused bit, from E1 until   Taken or refused as without the reset, by the ring
                                                  the answer to the own query.                         side's old page lock.
-transfer at E1 with ``rst_n`` in its setup time  Taken as without the reset, or refused. A swap taken Taken as without the reset.
-                                                 there is dropped with the handshake, without an
-                                                 answer.
+transfer at E1 with ``rst_n`` in its setup time  A tap or delay write is made or not, and the refused Taken as without the reset.
+                                                 bit set or not, each on its own, and a tap can land
+                                                 at the previous tap write's place (specification,
+                                                 Resets alone). A swap is dropped with the
+                                                 handshake, without an answer.
 read or STATUS read                              Answered and forwarded. STATUS shows all pages       Answered, with the ring side's view unchanged.
                                                  locked from E1 and the values of the "after core
                                                  reset" column once the handshake registers have

@@ -528,12 +528,29 @@ Core reset alone (``rst_n``):
      fall.
 
   If ``rst_n`` falls within the setup time of ``E1``, steps 1 and 2 can each
-  come one edge later, and a transfer at ``E1`` is either taken as without
-  the reset or refused. A swap taken there is dropped with the handshake. A
-  release within the setup time of ``R1`` can delay step 3 by one edge. From
-  ``E3`` until the answer, STATUS shows ``recovering``, ``request``, all four
-  pages locked, ``active_valid`` low and bit 15 set (interface specification,
-  Registers). The reset may be of any length, and ``clk`` may stop around it.
+  come one edge later. The output of the synchronizer on ``rst_n`` then
+  reaches the page lock and the refusal logic within that edge. For a
+  transfer at ``E1`` that would be taken without the reset, each register
+  below samples the lock on its own (design review, DR-24):
+
+  ============================= ==============================================
+  register at ``E1``            outcome of a transfer due at ``E1``
+  ============================= ==============================================
+  DELAY p, value and valid bit  written, or unchanged
+  tap write enable              the tap is written, or not
+  tap write address and field   loaded, or kept from the previous tap write
+  handshake registers           the swap is taken or not, and dropped with the
+                                handshake either way
+  refused bit                   set, or unchanged
+  ============================= ==============================================
+
+  A write can thus be made and reported as refused, or refused without a
+  report. A tap can also be written at the page, band and field of the
+  previous tap write, in the SRAM word of its own index. A release within the
+  setup time of ``R1`` can delay step 3 by one edge. From ``E3`` until the
+  answer, STATUS shows ``recovering``, ``request``, all four pages locked,
+  ``active_valid`` low and bit 15 set (interface specification, Registers).
+  The reset may be of any length, and ``clk`` may stop around it.
 
   In revision 1.0 the ring side does not see a core reset itself. Its view
   stays as it was until the next answer, and a request that was high across
