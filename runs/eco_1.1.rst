@@ -172,11 +172,49 @@ at FF (worst 18.3 ps, ``scan_in[0]``). No other endpoint ended more than
 1 ps worse than in 1.0, counting slack above 50 ps as 50 ps: 102 of the
 124,776 endpoint checks lost more than 1 ps but kept over 50 ps, among them
 a path inside the FIR from 200.6 to 188.4 ps at SS.
-Its cause was not traced. We read the requirement this way because a hold path
-with more than ten times the few picoseconds that flat chip timing takes is
-not at risk. Without that ceiling the check would fail on those 102. The
-ten worst hold paths after the ECO, one for each endpoint over modes and
-corners::
+
+That path runs from ``u_fir.g_line[1].shift[62][7]`` through the inverters
+``rebuffer3285`` and ``rebuffer3286`` to ``u_fir.operand_i[4][7]``. Its cells,
+their places and the routes of its nets are the same in both builds. What
+changed is a neighbour of ``net3283``, the net between the two inverters,
+which runs 57 um south on M7. In 1.0, ``net1072``, a buffered branch of the
+core's synchronized reset, ran on the next M7 track beside it for 30.7 um.
+The ECO swept two gates of the old cones that ``net1072`` drove (``_78158_``
+and ``_78166_``), so the net was routed again, and its M7 runs now lie 0.8 um
+or more to the east. Extraction lost the 3.70 fF of coupling between the two
+nets and found 1.04 fF more to ``net2968``, three tracks away, and 0.62 fF
+more to ground. Sign-off counts coupling as load, so ``rebuffer3285`` drives
+2.04 fF less, both inverters switch faster, and the data arrive 12.15 ps
+earlier. The clock arrivals and the hold time moved by less than 0.1 ps. The
+other 101 endpoints that lost more than 1 ps were not traced.
+
+=============================== ========== ==========
+path at SS, func                1.0        1.1
+=============================== ========== ==========
+``net3283`` load (fF)           12.10      10.06
+  coupling to ``net1072`` (fF)  3.70       0
+``rebuffer3285`` A to Y (ps)    44.77      40.20
+``net3283`` wire (ps)           9.75       7.53
+slew at ``rebuffer3286`` (ps)   102.62     85.18
+``rebuffer3286`` A to Y (ps)    70.08      64.69
+data arrival (ps)               422.90     410.75
+library hold time (ps)          2.41       2.36
+hold slack (ps)                 200.59     188.44
+=============================== ========== ==========
+
+The figures are from ``scripts/hold_path_arcs.tcl``, which reads the kit's SS
+Liberty, a sign-off run's netlist and SS parasitics and
+``constraints/func.sdc`` into OpenSTA, propagates the clocks and reports the
+path to the endpoint with ``report_checks -path_delay min``. It gives the
+slack of sign-off in both builds to 0.01 ps. For 1.1 (1.0 reads
+``build/signoff/subband_convolver``)::
+
+  HOLD_NETLIST=build/signoff/subband_convolver_eco/layout/final.v HOLD_SPEF=build/signoff/subband_convolver_eco/parasitics/SS.spef HOLD_ENDPOINT='u_fir.operand_i\[4\]\[7\]$_DFF_P_/D' sta -no_splash -exit scripts/hold_path_arcs.tcl
+
+The check counts slack above 50 ps as 50 ps because a hold path with more
+than ten times the few picoseconds that flat chip timing takes is not at
+risk. Without that ceiling the check would fail on those 102. The ten worst
+hold paths after the ECO, one for each endpoint over modes and corners::
 
   14.0 ps  func  FF  u_fir.real_tap_q[6][8]$_DFF_P_/SI  from u_fir.ad[6][2]$_DFF_P_/QN
   14.1 ps  func  FF  u_fir.imag_tap_q[6][0]$_DFF_P_/SI  from u_fir.real_tap_i[6][7]$_DFF_P_/QN
