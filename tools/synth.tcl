@@ -6,8 +6,11 @@ set libs $platform/lib/NLDM
 
 set_thread_count $threads
 
-# Slow corner, RVT first so that flops and clock buffers come from it; macros last
-foreach vt {RVT LVT} {
+# Slow corner, RVT first so that flops and clock buffers come from it; macros last. A speed grade
+# may add SLVT (SYNTH_VT) and give its own constraints (SYNTH_SDC).
+set vt_flavors [expr {[info exists ::env(SYNTH_VT)] ? $::env(SYNTH_VT) : {RVT LVT}}]
+set sdc_file [expr {[info exists ::env(SYNTH_SDC)] ? $::env(SYNTH_SDC) : "constraints/func.sdc"}]
+foreach vt $vt_flavors {
     read_liberty [lsort [glob $libs/asap7sc7p5t_*_${vt}_SS_nldm_2*.lib*]]
 }
 read_liberty [list $libs/fakeram_256x64.lib $libs/fakeregfile_64x64.lib]
@@ -24,7 +27,7 @@ set_design_rules -same_polarity
 
 read_rtl -top $top {*}$rtl_files
 
-read_sdc -read_dir /opt/signoff -read_dir constraints constraints/func.sdc
+read_sdc -read_dir /opt/signoff -read_dir constraints $sdc_file
 
 # Clock gates of the RTL stay, also those that are always enabled
 set_dont_touch [get_cells -hierarchical -filter {ref_name =~ ICG*}]
