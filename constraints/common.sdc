@@ -71,9 +71,11 @@ set_output_delay {*}$ring_reference -max $ring_scan_budget [get_ports {scan_out[
 set_output_delay {*}$ring_reference -min 0 [get_ports {scan_out[8]}]
 
 # Resets
-# rst_n and ring_rst_n are asynchronous and reach only their reset synchronizers. The input delay
-# of 0 only names the domain. The max delay bounds the assertion to one period of that clock, and
-# there is no hold check because the synchronizer takes care of the release.
+# rst_n and ring_rst_n are asynchronous and reach only reset synchronizers: ring_rst_n its own in
+# ring_clk, rst_n the core's in clk and, from revision 1.1 on, a second one in ring_clk that gives
+# the ring side its view of the core reset. The input delay of 0 only names the domain. The max
+# delay bounds the assertion to one period of that clock, and there is no hold check because the
+# synchronizers take care of the release.
 set_input_delay -clock clk 0 [get_ports rst_n]
 set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
