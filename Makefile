@@ -17,7 +17,7 @@ BUILD := build/flow
 REVISION ?= 1.0
 HASH := $(BUILD)/hash
 REPORTS := $(BUILD)/reports
-SLOW_LIBS = $(foreach vt,RVT LVT,$(sort $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)))
+SLOW_LIBS = $(foreach vt,$(SYNTH_VT) $(filter-out $(SYNTH_VT),$(LAYOUT_VT)),$(sort $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)))
 MACRO_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib
 EQUIVALENCE_LIBS = $(SLOW_LIBS) $(MACRO_LIBS)
 
@@ -38,11 +38,33 @@ ECO_SOURCES := build/eco/src
 ECO_BUILD := build/eco/flow
 START_BUILD := build/flow
 ECO_MAKE = $(MAKE) --no-print-directory REVISION=1.1 BUILD=$(ECO_BUILD) DESIGN=$(ECO_SOURCES)/design.json THREADS=$(THREADS)
+
+# Release 1.2 is revision 1.1's RTL built afresh as the 1.25 GHz speed grade, with its own
+# constraints and stage settings, in a build of its own
+GRADE_SOURCES := build/grade/src
+GRADE_BUILD := build/grade/flow
+GRADE_MAKE = $(MAKE) --no-print-directory REVISION=1.2 BUILD=$(GRADE_BUILD) DESIGN=$(GRADE_SOURCES)/design.json THREADS=$(THREADS)
+FLOW_SETTINGS :=
+FUNC_SDC := constraints/func.sdc
+SYNTH_VT := RVT LVT
+LAYOUT_VT :=
+CLOCK_PERIOD_NS := 0.889
 ifeq ($(REVISION),1.1)
 SIGNOFF_CONFIG := signoff/$(TOP)_eco.toml
 SCAN_CHAIN_REPORT = $(REPORTS)/scan_chains_eco.rpt
 HANDOFF_FIGURES := doc/handoff_figures_1.1.rst
 TB_DIR := $(ECO_SOURCES)/tb
+else ifeq ($(REVISION),1.2)
+SIGNOFF_CONFIG := signoff/$(TOP)_1g25.toml
+SCAN_CHAIN_REPORT = $(REPORTS)/scan_chains_clone.rpt
+HANDOFF_FIGURES := doc/handoff_figures_1.2.rst
+TB_DIR := $(ECO_SOURCES)/tb
+START_BUILD := $(BUILD)
+FLOW_SETTINGS := flow/settings_1g25.tcl
+FUNC_SDC := constraints/func_1g25.sdc
+SYNTH_VT := RVT LVT SLVT
+LAYOUT_VT :=
+CLOCK_PERIOD_NS := 0.800
 else
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 SCAN_CHAIN_REPORT = $(REPORTS)/scan_chains_clone.rpt
@@ -50,7 +72,7 @@ HANDOFF_FIGURES := doc/handoff_figures.rst
 TB_DIR := tb
 endif
 
-all: handoff eco_handoff
+all: handoff eco_handoff grade_handoff
 
 # Content stamps: a stamp's date moves only when its file's content does, so a stage is redone
 # when what it reads has changed and not when a file was merely touched or rebuilt alike.
@@ -62,11 +84,14 @@ stamps = $(patsubst %,$(HASH)/%.sha256,$(1))
 
 $(HASH)/settings.sha256: FORCE
 	@mkdir -p $(@D)
-	@echo "$(TOP) $(THREADS) $(FLOW_HOME)" > $@.new
+	@echo "$(TOP) $(THREADS) $(FLOW_HOME)$(if $(FLOW_SETTINGS), $(SYNTH_VT))" > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-CONSTRAINTS := constraints/func.sdc constraints/common.sdc
-LAYOUT_COMMON := flow/settings.tcl flow/setup.tcl $(CONSTRAINTS) $(HASH)/settings.sha256
+CONSTRAINTS := $(FUNC_SDC) constraints/common.sdc
+LAYOUT_COMMON := flow/settings.tcl $(FLOW_SETTINGS) flow/setup.tcl $(CONSTRAINTS) $(HASH)/settings.sha256
+export FLOW_SETTINGS
+export SYNTH_SDC := $(FUNC_SDC)
+export SYNTH_VT
 
 # Synthesis
 synth: $(SYNTH_NETLIST)
@@ -115,23 +140,25 @@ equivalence: $(BUILD)/place.odb
 	@$(call equivalence,$(EQUIVALENCE_DIR),$(EQUIVALENCE_DIR)/equivalence.log)
 
 # Sign-off's early checks of constraints and taps on the placed DEF
-early: $(BUILD)/place.odb
-	signoff run signoff/$(TOP).toml --early $(BUILD)/place.def
+EARLY_STAGE ?= place
+early: $(BUILD)/$(EARLY_STAGE).odb
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/$(EARLY_STAGE).def
 
 # Floorplan and scan targets on the placed design
 LEF_DIR = $(FLOW_HOME)/platforms/asap7/lef
 FLOORPLAN_LEFS = $(LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef \
+	$(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef \
 	$(LEF_DIR)/fakeram_256x64.lef $(LEF_DIR)/fakeregfile_64x64.lef
 check_floorplan: $(BUILD)/place.odb
 	python3 scripts/check_floorplan.py --floorplan $(BUILD)/floorplan.def --placed $(BUILD)/place.def \
-		--settings flow/settings.tcl --instances $(BUILD)/instances.tcl --lef $(FLOORPLAN_LEFS) \
+		--settings flow/settings.tcl $(FLOW_SETTINGS) --instances $(BUILD)/instances.tcl --lef $(FLOORPLAN_LEFS) \
 		| tee $(REPORTS)/check_floorplan.rpt; exit $${PIPESTATUS[0]}
 
 # The same targets with the scan chains of the finished layout, where cloned registers have joined them
 check_floorplan_final: $(BUILD)/finish.odb
 	@mkdir -p $(REPORTS)
 	python3 scripts/check_floorplan.py --floorplan $(START_BUILD)/floorplan.def --placed $(START_BUILD)/place.def \
-		--final $(BUILD)/finish.def --settings flow/settings.tcl --instances $(BUILD)/instances.tcl --lef $(FLOORPLAN_LEFS) \
+		--final $(BUILD)/finish.def --settings flow/settings.tcl $(FLOW_SETTINGS) --instances $(BUILD)/instances.tcl --lef $(FLOORPLAN_LEFS) \
 		| tee $(REPORTS)/check_floorplan_final.rpt; exit $${PIPESTATUS[0]}
 
 # The project's checks must each fail on a known bad input
@@ -216,6 +243,12 @@ check_tests:
 	for item in scan_input_hold unchanged_endpoints rewired_endpoints; do \
 		grep -q "^FAIL  $$item:" $(REPORTS)/hold_compare_bad.rpt || { echo "hold comparison missed $$item"; exit 1; }; done
 	@echo "hold comparison fails on the bad input as it should"
+	@python3 scripts/compare_abstracts.py --reference tests/cases/abstract_reference.lef --candidate tests/cases/abstract_bad.lef \
+		> $(REPORTS)/pins_match_bad.rpt; status=$$?; \
+	if [ $$status -ne 1 ]; then cat $(REPORTS)/pins_match_bad.rpt; echo "abstract comparison did not fail on a bad input"; exit 1; fi; \
+	for item in outline pin_order pin_shapes VDD_straps VSS_straps; do \
+		grep -q "^FAIL  $$item:" $(REPORTS)/pins_match_bad.rpt || { echo "abstract comparison missed $$item"; exit 1; }; done
+	@echo "abstract comparison fails on the bad input as it should"
 	@$(MAKE) --no-print-directory reset_sweep_1_0 > $(REPORTS)/reset_sweep_1_0.log 2>&1 \
 		|| { tail -20 $(REPORTS)/reset_sweep_1_0.log; echo "reset sweep did not fail on revision 1.0 as it should"; exit 1; }
 	@tail -1 $(REPORTS)/reset_sweep_1_0.log
@@ -229,7 +262,6 @@ vt_share: $(SYNTH_NETLIST) $(BUILD)/place.odb
 SIM := $(BUILD)/sim
 SIM_MODELS := macros/fakeregfile_64x64.v macros/fakeram_256x64.v
 CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
-CLOCK_PERIOD_NS := 0.889
 bench_plusargs = $(shell python3 scripts/design_sources.py $(DESIGN) plusargs $(1))
 
 bench_sim:
@@ -271,7 +303,7 @@ check_utilization: $(BUILD)/finish.odb
 
 check_clock_tree: $(BUILD)/finish.odb $(BUILD)/views/$(TOP).spef
 	@mkdir -p $(REPORTS)
-	@CLOCK_TREE_DEF=$(BUILD)/finish.def CLOCK_TREE_SPEF=$(BUILD)/views/$(TOP).spef CLOCK_TREE_SDC=constraints/func.sdc \
+	@CLOCK_TREE_DEF=$(BUILD)/finish.def CLOCK_TREE_SPEF=$(BUILD)/views/$(TOP).spef CLOCK_TREE_SDC=$(FUNC_SDC) \
 		openroad -no_init -no_splash -threads $(THREADS) -exit scripts/check_clock_tree.tcl > $(BUILD)/check_clock_tree.log 2>&1; \
 	status=$$?; sed -n '/^clock tree of /,$$p' $(BUILD)/check_clock_tree.log > $(REPORTS)/check_clock_tree.rpt; \
 	if [ -s $(REPORTS)/check_clock_tree.rpt ]; then cat $(REPORTS)/check_clock_tree.rpt; else tail -20 $(BUILD)/check_clock_tree.log; fi; \
@@ -362,6 +394,7 @@ clean_flow:
 # Clock tree, routing, GDS and hand-off views, and the ECO of revision 1.1
 include flow/backend.mk
 include flow/eco.mk
+include flow/grade.mk
 
 # Feed points of the drop analysis, from the finished layout and the chip's M8 pitch (integration notes)
 POWER_SOURCES := signoff/$(TOP).power.toml
@@ -377,8 +410,11 @@ signoff_revision: backend power_sources
 	$(MAKE) --no-print-directory project_checks; checks=$$?; \
 	echo "revision $(REVISION): sign-off exit $$status, project checks exit $$checks"; [ $$status -eq 0 ] && [ $$checks -eq 0 ]
 
-# Both revisions: 1.0 from the frozen RTL and scripts, then the ECO on its routed database
+# Every release: 1.0 from the frozen RTL and scripts, the ECO on its routed database, then the
+# speed grade from revision 1.1's RTL
 signoff:
 	@$(MAKE) --no-print-directory signoff_revision; first=$$?; \
 	$(MAKE) --no-print-directory eco_sources && $(ECO_MAKE) signoff_revision; second=$$?; \
-	echo "make signoff: revision 1.0 exit $$first, revision 1.1 exit $$second"; [ $$first -eq 0 ] && [ $$second -eq 0 ]
+	$(MAKE) --no-print-directory grade_sources && $(GRADE_MAKE) signoff_revision; third=$$?; \
+	echo "make signoff: revision 1.0 exit $$first, revision 1.1 exit $$second, release 1.2 (1.25 GHz) exit $$third"; \
+	[ $$first -eq 0 ] && [ $$second -eq 0 ] && [ $$third -eq 0 ]

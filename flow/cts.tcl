@@ -37,9 +37,8 @@ puts "SRAM clock pins taken off the trees: [llength $sram_clocks]"
 # along the strip and branches across it. The ring tree serves the ring interface and the tap
 # SRAMs' write ports near the west edge. Skew is bounded, since the port registers at both ends
 # of the strip are timed against the mean arrival.
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 estimate_parasitics -placement
-clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list $clock_buffers \
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -sink_clustering_size 24 -sink_clustering_max_diameter 40 -max_skew 25 -apply_ndr root_only
 repair_clock_nets
 
@@ -135,7 +134,7 @@ report_clock_skew >> $clock_report
 # The fakeram inputs need about 50 ps of hold, which the hold buffers in the pin channels give.
 # A hold margin of 15 ps covers the difference between these estimates and extracted wires.
 repair_design
-repair_timing -setup -setup_margin 0
+repair_timing -setup -setup_margin $cts_setup_margin
 repair_timing -hold -hold_margin 15
 detailed_placement
 check_placement

@@ -6,7 +6,7 @@
 ECO_PATCHES := eco/rtl.patch eco/tests.patch
 BENCH_FILES_1_0 = $(shell python3 scripts/design_sources.py design.json bench_files)
 
-ifneq ($(REVISION),1.1)
+ifeq ($(REVISION),1.0)
 $(ECO_SOURCES)/design.json: $(call stamps,design.json $(shell python3 scripts/design_sources.py design.json files) \
 		$(wildcard tb/*) $(ECO_PATCHES) scripts/eco_sources.py)
 	@python3 scripts/eco_sources.py --design design.json --patches $(ECO_PATCHES) --output $(ECO_SOURCES)
@@ -29,7 +29,8 @@ $(ECO_RUNS): eco_%: eco_sources
 	@$(ECO_MAKE) $*
 endif
 
-ifeq ($(REVISION),1.1)
+# Revision 1.1's RTL, in the ECO and in the speed grade
+ifneq ($(filter 1.1 1.2,$(REVISION)),)
 # Core and ring resets started in every clk cycle of a swap and of a query handshake, of every
 # length from 1 to 40 cycles and at three ring_clk phases, with the answer hold check bound into
 # the testbench. The cases are dealt out to THREADS simulator processes of one thread each.
@@ -80,6 +81,9 @@ reset_sweep_1_0:
 	@grep -h -m 2 -A1 "before the ring_clk edge at which the ring side took it" $(SIM)/reset_sweep_1_0/sweep.log
 	@echo "reset sweep fails on revision 1.0 as it should, $$(grep -c "^ERROR" $(REPORTS)/reset_sweep_1_0.rpt) errors"
 
+endif
+
+ifeq ($(REVISION),1.1)
 # Cones of the changed registers: rounds of equivalence between the 1.0 netlist with the cones
 # brought in and the 1.1 netlist, each adding the points that still differ, until the two are
 # equal register by register

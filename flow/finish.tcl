@@ -20,7 +20,7 @@ report_stage finish
 set fillers {}
 set physical_only {}
 foreach vt $vt_flavors {
-    set tag [string index $vt 0]
+    set tag [string range $vt 0 end-2]
     lappend fillers FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
     lappend physical_only FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag TAPCELL_ASAP7_75t_$tag
 }

@@ -146,6 +146,36 @@ set_io_pin_constraint -pin_names [ports_matching {scan_en scan_in*}] -region rig
 set_io_pin_constraint -pin_names [ports_matching {scan_out*}] -region right:[expr {$east_south - $west_pin_span}]-$east_south
 place_pins -hor_layers M4 -ver_layers M5
 
+# A speed grade takes the released block's pins shape for shape, so that either fits the same slot
+if {[info exists pin_source_def]} {
+    set handle [open $pin_source_def]
+    set text [read $handle]
+    close $handle
+    if {![regexp {UNITS DISTANCE MICRONS (\d+) ;} $text -> def_units]} { error "$pin_source_def gives no units" }
+    if {![regexp {\nPINS \d+ ;(.*?)\nEND PINS} $text -> pins_text]} { error "$pin_source_def has no pins" }
+    set scale [expr {double([$block getDbUnitsPerMicron]) / $def_units}]
+    set copied 0
+    foreach entry [regexp -all -inline {\- \S+ \+ NET[^;]*;} $pins_text] {
+        if {![regexp {^- (\S+) .*\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \).*\+ PLACED \( (-?\d+) (-?\d+) \) N ;$} \
+                $entry -> name layer_name x0 y0 x1 y1 x y]} {
+            error "cannot read the pin entry '$entry' of $pin_source_def"
+        }
+        set bterm [$block findBTerm $name]
+        if {$bterm eq "NULL"} { error "$pin_source_def has pin $name, which the design lacks" }
+        foreach bpin [$bterm getBPins] { odb::dbBPin_destroy $bpin }
+        set bpin [odb::dbBPin_create $bterm]
+        set layer [[$block getTech] findLayer $layer_name]
+        odb::dbBox_create $bpin $layer [expr {round(($x + $x0) * $scale)}] [expr {round(($y + $y0) * $scale)}] \
+            [expr {round(($x + $x1) * $scale)}] [expr {round(($y + $y1) * $scale)}]
+        $bpin setPlacementStatus PLACED
+        incr copied
+    }
+    if {$copied != [llength [$block getBTerms]]} {
+        error "$pin_source_def places $copied pins, the design has [llength [$block getBTerms]]"
+    }
+    puts "pins: $copied copied from $pin_source_def"
+}
+
 # Taps, closer than the kit's 30 um rule
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
     -halo_width_x $macro_halo -halo_width_y $macro_halo

@@ -28,8 +28,46 @@ global_route -start_incremental
 # Slews grow from the global-route estimate to the extracted wires, so repair keeps a margin
 # under the Liberty limits, and runs again after hold repair for the new buffers' loads
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0
+repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin 20
+
+# Scan inputs
+# A speed grade's faster cells leave the scan inputs, timed from the mean clock arrival with no
+# external delay, short of the hold that flat chip timing needs. Delay cells go in front of each
+# chain's first flop until its hold slack at the fast corner reaches the setting.
+if {$scan_input_hold > 0} {
+    source [file join [file dirname [info script]] scan.tcl]
+    set block [ord::get_db_block]
+    set hold_cell HB1xp67_ASAP7_75t_R
+    unset_dont_use $hold_cell
+    set chain_count [tcl::mathop::+ {*}[dict values $scan_chains]]
+    set report [open $build_dir/reports/route_scan_hold.rpt w]
+    for {set chain 0} {$chain < $chain_count} {incr chain} {
+        set net [scan_head_net $block "$scan_in_port\[$chain\]"]
+        set heads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} { lappend heads $iterm }
+        }
+        if {[llength $heads] != 1} { error "scan input $chain reaches [llength $heads] pins, not one chain head" }
+        set head [lindex $heads 0]
+        set name [[$head getInst] getName]
+        set pin [get_pins [string map {[ \\[ ] \\]} "$name/[[$head getMTerm] getName]"]]
+        set before [get_property $pin slack_min]
+        set added 0
+        while {[get_property $pin slack_min] < $scan_input_hold && $added < 6} {
+            incr added
+            set label scan_hold_${chain}_$added
+            lassign [[$head getInst] getLocation] x y
+            insert_buffer -buffer_cell $hold_cell -load_pins $pin -buffer_name $label -net_name $label \
+                -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+            estimate_parasitics -global_routing
+        }
+        puts $report [format "scan_in\[%d\] %s: hold %.1f ps, %d delay cells, %.1f ps" $chain $name $before $added \
+            [get_property $pin slack_min]]
+    }
+    close $report
+    set_dont_use $hold_cell
+}
 repair_design -slew_margin 10 -cap_margin 10
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/route_congestion_repair.rpt

@@ -18,7 +18,14 @@ set core_utilization 0.54
 set frozen_die_width 64.628
 set macro_halo 1.0
 
+# Clock tree and its repair
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cts_setup_margin 0
+
 # Routing
+set route_setup_margin 0
+set scan_input_hold 0
 set signal_layers M2-M7
 set clock_layers M4-M7
 

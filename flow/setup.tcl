@@ -1,6 +1,10 @@
 # Libraries, constraints and checks that every stage uses
 
 source [file join [file dirname [info script]] settings.tcl]
+# A speed grade's own stage settings go on top
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
+    source $::env(FLOW_SETTINGS)
+}
 set_thread_count $thread_count
 file mkdir $build_dir/reports
 
@@ -8,7 +12,7 @@ proc read_cell_views {} {
     global platform_dir vt_flavors delay_ram_master tap_ram_master
     read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
     foreach vt $vt_flavors {
-        set tag [string index $vt 0]
+        set tag [string range $vt 0 end-2]
         read_lef $platform_dir/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
     }
     read_lef $platform_dir/lef/$delay_ram_master.lef

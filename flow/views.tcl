@@ -45,7 +45,7 @@ switch $kind {
         # Routed netlist without the physical-only cells
         set physical_only {}
         foreach vt $vt_flavors {
-            set tag [string index $vt 0]
+            set tag [string range $vt 0 end-2]
             lappend physical_only FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag TAPCELL_ASAP7_75t_$tag
         }
         write_verilog -remove_cells $physical_only $views_dir/$top_name.v

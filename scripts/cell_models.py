@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Simulation models for every cell of a routed netlist, with LVT cells mapped onto the kit's RVT models."""
+"""Simulation models for every cell of a routed netlist, with LVT and SLVT cells mapped onto the kit's RVT models."""
 import argparse
 import re
 import sys
@@ -32,13 +32,13 @@ def main():
     ports = model_ports(args.models)
     masters = sorted({master for master, _ in netlist.instances.values()})
 
-    # The kit models its RVT cells only. An LVT cell has the function of the RVT cell of the same
-    # name, so it becomes a wrapper around that model.
+    # The kit models its RVT cells only. An LVT or SLVT cell has the function of the RVT cell of the
+    # same name, so it becomes a wrapper around that model.
     mapped, missing = [], []
     for master in masters:
         if master in ports:
             continue
-        twin = re.sub(r"_L$", "_R", master)
+        twin = re.sub(r"_S?L$", "_R", master)
         if twin != master and twin in ports:
             mapped.append((master, twin))
         else:
@@ -56,7 +56,7 @@ def main():
             connections = ", ".join(f".{name}({name})" for name, _ in pins)
             handle.write(f"  {twin} model ({connections});\nendmodule\n\n")
     print(f"PASS  cell_models: {len(masters)} cell types, {len(masters) - len(mapped)} with their own model, "
-          f"{len(mapped)} LVT cells mapped onto RVT models")
+          f"{len(mapped)} LVT and SLVT cells mapped onto RVT models")
     return 0
 
 

@@ -44,11 +44,11 @@ proc run_check {} {
 
     # Views
     read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
-    foreach tag {R L} { read_lef $platform_dir/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef }
+    foreach tag {R L SL} { read_lef $platform_dir/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef }
     foreach master $macro_masters { read_lef $platform_dir/lef/$master.lef }
     define_corners slow fast
     foreach {corner tag} {slow SS fast FF} {
-        foreach vt {RVT LVT} {
+        foreach vt {RVT LVT SLVT} {
             foreach part {AO_*_211120 INVBUF_*_220122 OA_*_211120 SEQ_*_220123 SIMPLE_*_211120} {
                 set pattern asap7sc7p5t_[string map [list * ${vt}_${tag}_nldm] $part].lib*
                 set libs [glob -nocomplain $platform_dir/lib/NLDM/$pattern]

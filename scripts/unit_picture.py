@@ -35,7 +35,7 @@ FLOW_CLASSES = [(CLOCK_TREE, 0x505050), (BUFFERS, 0xA8A8A8), (WELL_TAPS, 0xDADAD
 
 CLOCK_TREE_NAME = re.compile(r"clk(buf|load|inv)_")
 BUFFER_NAME = re.compile(r"(hold|rebuffer|load_slew|input|output|repeater|fanout|max_cap|max_length|wire|split)\d+$"
-                         r"|hold_\w+_\d+$")
+                         r"|hold_\w+_\d+$|scan_hold_\d+_\d+$")
 WELL_TAP_NAME = re.compile(r"(TAP_TAPCELL|PHY_EDGE)_ROW_")
 FILL_NAME = re.compile(r"FILLER_")
 # Synthesis flattens the hierarchy, so only registers keep their path. Its own logic (_123_, or

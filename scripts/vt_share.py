@@ -28,7 +28,9 @@ def main():
     print(f"{args.netlist}: {total} cells, " + ", ".join(f"{name} {count}" for name, count in counts.items() if count))
     print(f"slvt_share_pct {share:.1f} (limit {args.limit:.0f})")
     if share > args.limit:
+        print(f"FAIL  slvt_share: {share:.1f}% of {total} cells")
         sys.exit(f"SLVT share {share:.1f}% is over {args.limit:.0f}%")
+    print(f"PASS  slvt_share: {share:.1f}% of {total} cells")
 
 
 if __name__ == "__main__":
