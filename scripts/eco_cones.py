@@ -218,17 +218,20 @@ def main():
     new_drivers, _ = index(new, cells)
     old_drivers, old_loads = index(old, cells)
 
-    points = [line.strip() for line in open(arguments.points) if line.strip() and not line.startswith("#")]
+    # Which points a round of the checker finds, and in what order, depends on the timing of its
+    # threads. Everything below follows the sorted points, so that one set of points gives one
+    # edit list on any machine.
+    points = sorted({line.strip() for line in open(arguments.points) if line.strip() and not line.startswith("#")})
 
     # Registers that only the new netlist has come whole, with every input pin's cone
-    added_registers = [name for name in new.order if is_boundary(new, cells, name) and name not in old.instances]
+    added_registers = sorted(name for name in new.order if is_boundary(new, cells, name) and name not in old.instances)
     endpoints = [point_pin(new, cells, point) for point in points]
     for name in added_registers:
         master = new.instances[name]["master"]
         for pin, net in new.instances[name]["pins"].items():
             if direction(cells[master], pin) == "input":
                 endpoints.append((name, pin))
-    endpoints = list(dict.fromkeys(endpoints))
+    endpoints = sorted(set(endpoints))
 
     # The cones in the new netlist, back to boundaries that the old netlist also has
     cone_gates = []
@@ -275,7 +278,7 @@ def main():
         else:
             net = new.instances[instance]["pins"][pin]
         walk(net)
-    cone_gates = list(dict.fromkeys(cone_gates))
+    cone_gates = sorted(set(cone_gates))
 
     def reference(net):
         """A net of the new cones as the old netlist names it."""
@@ -291,10 +294,13 @@ def main():
             return ref[1]
         return old.instances[ref[1]]["pins"][ref[2]]
 
-    # Edits on the old netlist: new gates and registers, then the endpoints rewired
+    # Edits on the old netlist: new gates and registers by name, then the endpoints rewired
+    def new_name(name):
+        return name if name in added_registers else PREFIX + name
+
     edits = []
     new_nets = set()
-    for name in added_registers + cone_gates:
+    for name in sorted(added_registers + cone_gates, key=new_name):
         instance = new.instances[name]
         master = instance["master"]
         pins = {}
@@ -309,8 +315,7 @@ def main():
             else:
                 ref = reference(net)
             pins[pin] = ref
-        new_name = name if name in added_registers else PREFIX + name
-        edits.append(("instance", new_name, master, pins))
+        edits.append(("instance", new_name(name), master, pins))
 
     rewired = []
     for instance, pin in endpoints:
@@ -413,7 +418,7 @@ def main():
             "added_registers": added_registers,
             "cone_gates": {PREFIX + name: new.instances[name]["master"] for name in cone_gates},
             "rewired": [f"{instance}/{pin}" for instance, pin, _, _ in rewired],
-            "swept_in_synthesized_netlist": {name: master for name, master in swept},
+            "swept_in_synthesized_netlist": {name: master for name, master in sorted(swept)},
         }, handle, indent=1)
     print(f"{len(points)} changed points, {len(added_registers)} registers added, {len(cone_gates)} cone gates, "
           f"{len(rewired)} pins rewired, {len(swept)} old gates swept")
