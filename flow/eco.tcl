@@ -31,14 +31,22 @@ proc hold_slack {inst_name pin_name} {
     get_property [pin_of $inst_name $pin_name] slack_min
 }
 
-# The edits
-set edits {}
+# The edits: new cells by name, then rewired pins by cell and pin. Cells and nets are created in
+# this order, and placement, routing and the hold rounds follow the database's order, so the file's
+# own order must not reach them.
+set instance_edits {}
+set rewire_edits {}
 set handle [open $::env(ECO_EDITS)]
 foreach line [split [read $handle] "\n"] {
     if {[string match "#*" $line] || [string trim $line] eq ""} continue
-    lappend edits $line
+    switch [lindex $line 0] {
+        instance { lappend instance_edits $line }
+        rewire { lappend rewire_edits $line }
+        default { error "unknown edit: $line" }
+    }
 }
 close $handle
+set edits [concat [lsort -index 1 $instance_edits] [lsort -index 1 [lsort -index 2 $rewire_edits]]]
 
 # Hold targets, from the start layout's slack at every register and macro input. No endpoint may
 # end more than a picosecond worse than it started, up to a ceiling far above the few picoseconds
@@ -370,6 +378,7 @@ for {set round 1} {$round <= 12} {incr round} {
     }
     puts "ECO hold round $round: [llength $short] of [dict size $hold_targets] pins short of their targets"
     if {![llength $short]} break
+    set short [lsort -index 0 [lsort -index 1 $short]]
     global_route -start_incremental
     foreach key $short {
         lassign $key name pin
