@@ -80,15 +80,27 @@ reset_sweep_1_0:
 	@grep -h -m 2 -A1 "before the ring_clk edge at which the ring side took it" $(SIM)/reset_sweep_1_0/sweep.log
 	@echo "reset sweep fails on revision 1.0 as it should, $$(grep -c "^ERROR" $(REPORTS)/reset_sweep_1_0.rpt) errors"
 
+# Order of the ECO's inputs. ECO_CONES_THREADS sets the equivalence checker's threads in the cone
+# rounds, and ECO_SHUFFLE=SEED shuffles the points after every round and the edits that the layout
+# stage reads. The ECO must come out the same whatever either is; a change of them reruns it.
+ECO_CONES_THREADS ?= $(THREADS)
+ECO_SHUFFLE ?=
+shuffle_lines = shuf --random-source=<(yes $(ECO_SHUFFLE)) -o $(2) $(1)
+$(HASH)/eco_order.sha256: FORCE
+	@mkdir -p $(@D)
+	@echo "cone threads $(ECO_CONES_THREADS) shuffle $(ECO_SHUFFLE)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 # Cones of the changed registers: rounds of equivalence between the 1.0 netlist with the cones
 # brought in and the 1.1 netlist, each adding the points that still differ, until the two are
 # equal register by register
 ECO_CONES_DIR = $(shell mkdir -p $(BUILD)/cones && realpath $(BUILD)/cones)
 START_NETLIST := $(START_BUILD)/synth/$(TOP).v
-$(BUILD)/eco_edits.tcl: $(call stamps,$(SYNTH_NETLIST) $(START_NETLIST) scripts/eco_cones.py tools/equivalence_job.py tools/tools.mk)
+$(BUILD)/eco_edits.tcl: $(call stamps,$(SYNTH_NETLIST) $(START_NETLIST) scripts/eco_cones.py tools/equivalence_job.py \
+		tools/tools.mk) $(HASH)/eco_order.sha256
 	@rm -rf $(ECO_CONES_DIR) && mkdir -p $(ECO_CONES_DIR)/inputs $(REPORTS)
 	@cp $(SYNTH_NETLIST) $(ECO_CONES_DIR)/inputs/new.v
-	@python3 tools/equivalence_job.py --golden edited.v --netlist new.v --strict --threads $(THREADS) $(TOP) \
+	@python3 tools/equivalence_job.py --golden edited.v --netlist new.v --strict --threads $(ECO_CONES_THREADS) $(TOP) \
 		$(EQUIVALENCE_LIBS) > $(ECO_CONES_DIR)/job.yaml
 	@: > $(ECO_CONES_DIR)/points.txt; \
 	for round in 1 2 3 4 5 6 7 8; do \
@@ -101,6 +113,7 @@ $(BUILD)/eco_edits.tcl: $(call stamps,$(SYNTH_NETLIST) $(START_NETLIST) scripts/
 			echo "round $$round: the 1.0 netlist with the cones is equal to the 1.1 netlist" | tee -a $(REPORTS)/eco_cones.rpt; \
 			cp $(ECO_CONES_DIR)/edits.tcl $@; exit 0; fi; \
 		python3 tools/equivalence_job.py points $(ECO_CONES_DIR) >> $(ECO_CONES_DIR)/points.txt || exit 1; \
+		$(if $(ECO_SHUFFLE),$(call shuffle_lines,$(ECO_CONES_DIR)/points.txt,$(ECO_CONES_DIR)/points.txt) || exit 1;) \
 	done; echo "the cones are still unequal after 8 rounds"; exit 1
 
 # Hold slack of the start layout, which the ECO keeps
@@ -114,10 +127,12 @@ $(BUILD)/eco_start_hold.tsv: $(call stamps,$(START_BUILD)/finish.odb $(START_BUI
 # The ECO stage writes this build's routed database, from which the finish stage goes on as in 1.0
 route: $(BUILD)/route.odb
 $(BUILD)/route.odb: $(call stamps,$(START_BUILD)/finish.odb $(BUILD)/eco_start_hold.tsv $(BUILD)/eco_edits.tcl \
-		$(BUILD)/instances.tcl flow/eco.tcl flow/eco_corners.tcl flow/scan.tcl $(LAYOUT_COMMON))
+		$(BUILD)/instances.tcl flow/eco.tcl flow/eco_corners.tcl flow/scan.tcl $(LAYOUT_COMMON)) $(HASH)/eco_order.sha256
 	@mkdir -p $(REPORTS)
 	@echo "layout stage eco"
-	@start=$$(date +%s); ECO_START_HOLD=$(BUILD)/eco_start_hold.tsv ECO_EDITS=$(BUILD)/eco_edits.tcl \
+	@$(if $(ECO_SHUFFLE),$(call shuffle_lines,$(BUILD)/eco_edits.tcl,$(BUILD)/eco_edits_shuffled.tcl))
+	@start=$$(date +%s); ECO_START_HOLD=$(BUILD)/eco_start_hold.tsv \
+		ECO_EDITS=$(BUILD)/$(if $(ECO_SHUFFLE),eco_edits_shuffled.tcl,eco_edits.tcl) \
 		$(call layout,flow/eco.tcl,$(BUILD)/eco.log); \
 	echo "eco $$(( $$(date +%s) - start )) s" >> $(REPORTS)/runtimes.txt
 	@head -5 $(REPORTS)/eco_changes.rpt
