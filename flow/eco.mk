@@ -102,7 +102,7 @@ $(BUILD)/eco_edits.tcl: $(call stamps,$(SYNTH_NETLIST) $(START_NETLIST) scripts/
 	@cp $(SYNTH_NETLIST) $(ECO_CONES_DIR)/inputs/new.v
 	@python3 tools/equivalence_job.py --golden edited.v --netlist new.v --strict --threads $(ECO_CONES_THREADS) $(TOP) \
 		$(EQUIVALENCE_LIBS) > $(ECO_CONES_DIR)/job.yaml
-	@: > $(ECO_CONES_DIR)/points.txt; \
+	@: > $(ECO_CONES_DIR)/points.txt; : > $(REPORTS)/eco_cones.rpt; \
 	for round in 1 2 3 4 5 6 7 8; do \
 		python3 scripts/eco_cones.py --old $(START_NETLIST) --new $(SYNTH_NETLIST) --liberty $(EQUIVALENCE_LIBS) \
 			--points $(ECO_CONES_DIR)/points.txt --netlist-output $(ECO_CONES_DIR)/inputs/edited.v \
