@@ -243,6 +243,10 @@ check_tests:
 	for item in scan_input_hold unchanged_endpoints rewired_endpoints; do \
 		grep -q "^FAIL  $$item:" $(REPORTS)/hold_compare_bad.rpt || { echo "hold comparison missed $$item"; exit 1; }; done
 	@echo "hold comparison fails on the bad input as it should"
+	@if python3 scripts/hold_compare.py --after tests/cases/hold_compare_bad/after --scan-only \
+		> $(REPORTS)/scan_input_hold_bad.rpt; then cat $(REPORTS)/scan_input_hold_bad.rpt; \
+		echo "scan input hold check did not fail on a bad input"; exit 1; fi
+	@grep -q "^FAIL  scan_input_hold:" $(REPORTS)/scan_input_hold_bad.rpt && echo "scan input hold check fails on the bad input as it should"
 	@python3 scripts/compare_abstracts.py --reference tests/cases/abstract_reference.lef --candidate tests/cases/abstract_bad.lef \
 		> $(REPORTS)/pins_match_bad.rpt; status=$$?; \
 	if [ $$status -ne 1 ]; then cat $(REPORTS)/pins_match_bad.rpt; echo "abstract comparison did not fail on a bad input"; exit 1; fi; \

@@ -42,7 +42,14 @@ pins_match: $(VIEWS)/$(TOP).lef
 	@python3 scripts/compare_abstracts.py --reference $(REFERENCE_ABSTRACT) --candidate $(VIEWS)/$(TOP).lef \
 		| tee $(REPORTS)/pins_match.rpt; exit $${PIPESTATUS[0]}
 
-PROJECT_CHECKS += vt_share_final pins_match reset_sweep
+# Hold of the scan inputs at FF, from the grade's sign-off run
+.PHONY: scan_input_hold
+scan_input_hold:
+	@mkdir -p $(REPORTS)
+	@python3 scripts/hold_compare.py --after build/signoff/$(TOP)_1g25 --scan-only | tee $(REPORTS)/scan_input_hold.rpt; \
+	exit $${PIPESTATUS[0]}
+
+PROJECT_CHECKS += vt_share_final pins_match scan_input_hold reset_sweep
 endif
 
 # Worst setup path of each unit at a saved stage: make grade_target TARGET=unit_paths STAGE=place

@@ -69,6 +69,15 @@ if {$scan_input_hold > 0} {
     set_dont_use $hold_cell
 }
 repair_design -slew_margin 10 -cap_margin 10
+
+# Scan enable tree
+# Case analysis holds scan_en constant in both modes, so no repair sees the slew on its tree. With
+# the case lifted for one more repair, the tree meets the same limits as every other net.
+if {$repair_scan_enable} {
+    unset_case_analysis [get_ports $scan_enable_port]
+    repair_design -slew_margin 10 -cap_margin 10
+    set_case_analysis 0 [get_ports $scan_enable_port]
+}
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/route_congestion_repair.rpt
 check_placement

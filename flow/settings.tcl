@@ -26,6 +26,7 @@ set cts_setup_margin 0
 # Routing
 set route_setup_margin 0
 set scan_input_hold 0
+set repair_scan_enable 0
 set signal_layers M2-M7
 set clock_layers M4-M7
 

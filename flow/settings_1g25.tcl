@@ -22,3 +22,5 @@ set route_setup_margin 10
 # Hold slack at FF on the global routes for each chain's first flop, so that sign-off keeps the
 # scan inputs' 10 ps and more
 set scan_input_hold 25
+# The scan enable tree gets a repair of its own
+set repair_scan_enable 1

@@ -64,18 +64,21 @@ def plain(name):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--before", required=True, help="sign-off output folder of the start revision")
+    parser.add_argument("--before", help="sign-off output folder of the start revision")
     parser.add_argument("--after", required=True, help="sign-off output folder of the ECO revision")
-    parser.add_argument("--changes", required=True, help="the ECO stage's change report")
+    parser.add_argument("--changes", help="the ECO stage's change report")
+    parser.add_argument("--scan-only", action="store_true",
+                        help="judge the scan inputs of one build alone, with no start revision")
     parser.add_argument("--scan-ps", type=float, default=10.0, help="least hold slack of a scan input path at FF")
+    parser.add_argument("--scan-inputs", type=int, default=9, help="scan inputs that --scan-only expects to find")
     parser.add_argument("--worse-ps", type=float, default=1.0, help="most that another endpoint may lose")
     parser.add_argument("--ceiling-ps", type=float, default=50.0, help="slack above which an endpoint counts as the ceiling")
     arguments = parser.parse_args()
 
-    before = read_slacks(arguments.before)
+    if not arguments.scan_only and not (arguments.before and arguments.changes):
+        parser.error("--before and --changes are needed unless --scan-only is given")
+    before = read_slacks(arguments.before) if arguments.before else {}
     after = read_slacks(arguments.after)
-    pins, cells = changed_pins(arguments.changes)
-    pins = {plain(pin) for pin in pins}
     failed = False
 
     # Scan input paths at the fast corner
@@ -87,11 +90,17 @@ def main():
     else:
         worst, key, start = min(scan)
         starts = len({start for _, _, start in scan})
-        was = min(slack for k, (slack, s) in before.items() if k[1] == "FF" and re.fullmatch(r"scan_in\[\d+\]", s))
-        result = "PASS" if worst >= arguments.scan_ps else "FAIL"
+        was = [slack for k, (slack, s) in before.items() if k[1] == "FF" and re.fullmatch(r"scan_in\[\d+\]", s)]
+        result = "PASS" if worst >= arguments.scan_ps and (starts == arguments.scan_inputs or not arguments.scan_only) else "FAIL"
         failed |= result == "FAIL"
         print(f"{result}  scan_input_hold: worst {worst:.1f} ps at FF ({start} to {key[2]}, {key[0]}), "
-              f"{starts} scan inputs, target {arguments.scan_ps:.1f}, {was:.1f} before")
+              f"{starts} scan inputs, target {arguments.scan_ps:.1f}" + (f", {min(was):.1f} before" if was else ""))
+    if arguments.scan_only:
+        print(f"{'FAIL' if failed else 'PASS'}  hold_compare: scan inputs alone")
+        return 1 if failed else 0
+
+    pins, cells = changed_pins(arguments.changes)
+    pins = {plain(pin) for pin in pins}
 
     # Every other endpoint against its slack before, both counted up to the ceiling
     worse, rewired_short, above, new = [], [], 0, []
