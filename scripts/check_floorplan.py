@@ -356,13 +356,16 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--floorplan", required=True, help="DEF of the floorplan stage")
     parser.add_argument("--placed", required=True, help="DEF of the placed design")
-    parser.add_argument("--settings", required=True, help="the flow's settings.tcl")
+    parser.add_argument("--settings", required=True, nargs="+",
+                        help="the flow's settings.tcl, then any file of settings read on top of it")
     parser.add_argument("--instances", required=True, help="synchronizer instances written by make")
     parser.add_argument("--lef", nargs="+", required=True, help="cell and macro LEF files")
     parser.add_argument("--final", help="DEF of the finished layout, whose scan chains are checked as well")
     args = parser.parse_args()
     MACRO_SIZES.update(lef_sizes(args.lef))
-    settings = read_settings(args.settings)
+    settings = {}
+    for path in args.settings:
+        settings.update(read_settings(path))
     instances = read_instances(args.instances)
     floorplan = Design(args.floorplan)
     placed = Design(args.placed)
