@@ -11,3 +11,8 @@ signoff_closure,50eac21,sign-off,29.7,0,2.7,0,0,7566,SIGNOFF PASS; IR drop 2.59%
 release_1.0,b9ffa41,release,29.7,0,2.7,0,0,7566,make signoff and --release from a clean clone: SIGNOFF PASS 29 passed; 0 of 9 project checks failed; 31.8 + 20 min
 eco_1.1,39ff9c0,ECO sign-off,29.7,0,14.0,0,0,7582,SIGNOFF PASS 29 passed with [frozen] and goals; 289 cells added; 90 removed; 572 nets rerouted; scan input hold 18.3 ps at FF
 release_1.1,52c11ca,release,29.7,0,14.0,0,0,7582,make signoff from a clean clone: 1.0 SIGNOFF PASS 29 passed and 0 of 9 project checks failed; 1.1 SIGNOFF PASS 30 passed and 0 of 12 failed; --release on 1.1 SIGNOFF PASS; 66.6 + 21 min
+grade_a1,e79971d,sign-off,22.9,0,1.1,0,0,7768,800 ps with the 1.125 GHz stage settings and RVT+LVT synthesis (e79971d less its SLVT; clock and margin settings); 28 passed; starting utilization 55.01% fails; scan input hold 1.1 ps
+grade_a2,e79971d,finish,5.0,0,14.0,0,0,,flow figures; SLVT in synthesis only; starting utilization 53.96%; insertion 193 ps; not signed off
+grade_a3,e79971d,sign-off,29.9,0,15.7,0,0,7537,SLVT synthesis and clock tree; 10 ps setup margins; scan input hold 24.4 ps; SIGNOFF FAIL: electrical (48 scan enable pins over 320 ps at SS) and record
+grade_a4,fb6ae18,sign-off,30.7,0,15.6,0,0,7537,SIGNOFF PASS 28 passed with --record; scan enable tree repaired; SLVT 12.8%; IR drop 2.86%; power 63.0 mW
+eco_1.1_sorted,f112994,ECO sign-off,29.7,0,14.0,0,0,7580,SIGNOFF PASS 30 passed; edits in sorted order; 269 cells added; 90 removed; 550 nets rerouted; scan input hold 18.2 ps

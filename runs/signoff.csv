@@ -15,6 +15,22 @@ subband_convolver,setup_slack_ns,0.029727
 subband_convolver,synth_cells,41988
 subband_convolver,timed_endpoints,41700
 subband_convolver,wire_length_um,223506
+subband_convolver_1g25,bench_cycles,28797
+subband_convolver_1g25,bench_output_samples_per_cycle,1
+subband_convolver_1g25,bench_pipeline_stages,33
+subband_convolver_1g25,cell_area_um2,7537
+subband_convolver_1g25,core_area_um2,19200.1
+subband_convolver_1g25,die_area_um2,20883.9
+subband_convolver_1g25,excepted_endpoints,108
+subband_convolver_1g25,exceptions,9
+subband_convolver_1g25,hold_slack_ns,0.015572
+subband_convolver_1g25,max_delays_ns,10.8
+subband_convolver_1g25,period_ns,0.8
+subband_convolver_1g25,power_mw,62.9535
+subband_convolver_1g25,setup_slack_ns,0.030697
+subband_convolver_1g25,synth_cells,41690
+subband_convolver_1g25,timed_endpoints,41758
+subband_convolver_1g25,wire_length_um,221956
 subband_convolver_eco,bench_cycles,26433
 subband_convolver_eco,bench_output_samples_per_cycle,1
 subband_convolver_eco,bench_pipeline_stages,33
