@@ -16,7 +16,7 @@ to those tables by name.
 Revisions
 ---------
 
-Two revisions of the block are handed over. Revision 1.0 is the first
+Two revisions of the block and a speed grade are handed over. Revision 1.0 is the first
 release. Revision 1.1 is an ECO on its routed layout that changes what a
 core reset does to the page swap handshake (design review, DR-17) and adds
 hold margin on the scan inputs. For the chip, 1.1 differs from 1.0 in two
@@ -35,6 +35,26 @@ ways only:
 The outline, the pins and their order, the power grid, the latency and the
 port budgets are the same in both revisions, so a chip floorplan made for
 one takes the other. The figures of both builds are at the end.
+
+Release 1.2 is a speed grade of revision 1.1: the same RTL and function,
+laid out afresh for ``clk`` at 1.25 GHz (800 ps). Its abstract has the
+outline, the pins, their order and shapes, and the M7 supply straps of 1.0,
+so it takes the same slot of the column and meets the chip's M8 grid at the
+same crossings. The chip must do three things differently for a column of
+grade 1.2 copies:
+
+- Run ``clk`` at 800 ps. The port budgets keep their absolute values (Port
+  timing), since the chip's wires to the receive path, the combiner and the
+  timing block do not shorten with the clock. The scan budgets are 40% of
+  the period and so shrink to 320 ps in the functional mode.
+- Balance its ``clk`` tree against the grade's own insertion, which is
+  about 25 ps shorter than 1.1's at SS because the grade's tree is built
+  from SLVT buffers (table Clock insertion of release 1.2).
+- Plan for 63.0 mW a copy and a drop of 2.86% of the block's own (Power).
+
+Everything else, the ring, the resets and their firmware rules, scan and the
+latency in cycles, is that of revision 1.1. 12.8% of the grade's routed
+cells are SLVT (6,242 of 48,694), 24% are LVT and the rest RVT.
 
 Outline and pins
 ----------------
@@ -197,8 +217,9 @@ The tables Inputs and Outputs give, for each port group at SS and FF, the
 setup and hold times and the clock to output delays of the models, the same
 figures counted from the register edge, and the margin that the models
 leave beyond each budget. The models are written in the functional mode,
-so the scan rows are held to 40% of 889 ps there. In shift both clocks run
-at 10 ns and the scan budgets grow with the period.
+so the scan rows are held to 40% of 889 ps there (800 ps in release 1.2).
+In shift both clocks run at 10 ns and the scan budgets grow with the
+period.
 
 Ring
 ~~~~
@@ -367,15 +388,25 @@ estimate. The drop analysis takes the SRAMs at 2.0 mW for each
 ``fakeram_256x64`` and 1.2 mW for each ``fakeregfile_64x64``, so the
 block's drop is an estimate as well.
 
+The 1.25 GHz grade of release 1.2 draws 63.0 mW a copy on the same workload,
+1,007 mW for sixteen, of which 38.2 mW are the SRAMs' and 1.0 mW leakage
+(run ``grade_a4``, commit ``fb6ae18``, run record Speed grade at 1.25 GHz).
+Its drop analysis takes the SRAMs at 2.23 and 1.34 mW, scaled to the faster
+access rate, and reads a drop of 2.86% of the block's own on the same feed
+points, with the grid of 1.0 unchanged. The chip's share of the 3% is
+therefore 0.14% for a column of grade 1.2 copies.
+
 Hand-off
 --------
 
 ``make handoff`` builds every view of revision 1.0 under ``build/flow`` and
 checks the figures of these notes against the build. ``make eco_handoff``
 does the same for revision 1.1 under ``build/eco/flow``, after the 1.0
-layout that its ECO starts from, and ``make`` builds both. The views are
-build files and are never committed. The table names the files of 1.0, and
-those of 1.1 have the same names in their own folder.
+layout that its ECO starts from, ``make grade_handoff`` for the 1.25 GHz
+grade of release 1.2 under ``build/grade/flow``, and ``make`` builds all
+three. The views are build files and are never committed. The table names
+the files of 1.0, and those of 1.1 and 1.2 have the same names in their own
+folders. The grade's SDC comes from ``constraints/func_1g25.sdc``.
 
 =============== ==================== ===================================== ======================================
 view            make target          contents                              rests on
@@ -403,7 +434,8 @@ SDC             ``views``            ``views/subband_convolver.sdc``,      ``con
 figures         ``handoff_figures``  the tables below, regenerated and     the views, the clock tree report and
                                      compared with                         the scan chain report
                                      ``doc/handoff_figures.rst`` (1.1:
-                                     ``doc/handoff_figures_1.1.rst``)
+                                     ``doc/handoff_figures_1.1.rst``,
+                                     1.2: ``doc/handoff_figures_1.2.rst``)
 =============== ==================== ===================================== ======================================
 
 Timing through the SRAMs, the power and the drop rest on the SRAMs'
@@ -426,3 +458,8 @@ Revision 1.1
 ~~~~~~~~~~~~
 
 .. include:: handoff_figures_1.1.rst
+
+Release 1.2, 1.25 GHz
+~~~~~~~~~~~~~~~~~~~~~
+
+.. include:: handoff_figures_1.2.rst
