@@ -112,6 +112,44 @@ whose figures the limits scale to the faster access rate (2.23 mW for each
 analysis). The drop rose from 2.59% to 2.86% with them and stays under the
 3% of a rail, so the grid of 1.0 is kept as it is.
 
+Project checks
+--------------
+
+``make grade_target TARGET=project_checks`` on the same build ran the
+thirteen checks of the grade, and none failed::
+
+  PASS  check_utilization: 53.96% at the start, 57.54% final
+  PASS  check_clock_tree: worst register 9.2 ps from the mean at SS (1.15% of 800 ps)
+  PASS  flop_fanout: worst 32 loads, 0 flops over 32
+  PASS  shift_simulation: scan_en high, both clocks at 100 MHz, BENCH PASS
+  PASS  latency_netlist: 95 cycles pin to pin at D = 0, 2127 at D = 127
+  PASS  equivalence_final: 41970 points proven, 0 failed, 0 undecided in 2 jobs
+  PASS  slvt_share: 12.8% of 48694 cells
+  PASS  pins_match: 0 of 5 items failed
+  PASS  scan_input_hold: worst 24.4 ps at FF (scan_in[1])
+  PASS  reset_sweep: 75920 cases, 83648 answer takes checked
+
+The reset check, the floorplan and scan check of the finished layout and
+the hand-off figures passed as well (``doc/handoff_figures_1.2.rst``). The
+reset sweep runs the cases of 1.1 at the grade's period of 0.8 ns against
+``ring_clk``'s 10 ns, so its windows are longer and it has 5,520 more
+cases. ``pins_match`` compares the grade's abstract with 1.0's: the outline,
+the 112 signal pins in order and shape, and the six VDD and six VSS straps
+on M7, each covered.
+
+Not checked, or open
+--------------------
+
+- The SRAMs have typical views only, so the power, the drop and the paths
+  through the SRAMs are estimates, at the SRAM powers that the limits scale
+  to the faster clock. The drop of 2.86% leaves 0.14% of the 3% to the
+  chip.
+- Vt was left to synthesis and to the stock repair moves, with no pass that
+  swaps cells back to RVT where slack allows. Leakage is 1.0 mW of 63.0 mW,
+  so such a pass would gain little.
+- The netlist simulations map SLVT and LVT cells onto RVT models and check
+  function only.
+
 The 1.0 build
 -------------
 
