@@ -75,17 +75,17 @@ endif
 all: handoff eco_handoff grade_handoff
 
 # Content stamps: a stamp's date moves only when its file's content does, so a stage is redone
-# when what it reads has changed and not when a file was merely touched or rebuilt alike.
+# when what it reads has changed and not when a file was merely touched or rebuilt alike. Each make
+# writes its own temporary file, since CI runs two makes on the same build side by side.
 $(HASH)/%.sha256: % FORCE
 	@mkdir -p $(@D)
-	@sha256sum $< > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sha256sum $< > $@.$$$$; if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 stamps = $(patsubst %,$(HASH)/%.sha256,$(1))
 
 $(HASH)/settings.sha256: FORCE
 	@mkdir -p $(@D)
-	@echo "$(TOP) $(THREADS) $(FLOW_HOME)$(if $(FLOW_SETTINGS), $(SYNTH_VT))" > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@echo "$(TOP) $(THREADS) $(FLOW_HOME)$(if $(FLOW_SETTINGS), $(SYNTH_VT))" > $@.$$$$; \
+	if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 
 CONSTRAINTS := $(FUNC_SDC) constraints/common.sdc
 LAYOUT_COMMON := flow/settings.tcl $(FLOW_SETTINGS) flow/setup.tcl $(CONSTRAINTS) $(HASH)/settings.sha256
