@@ -16,3 +16,4 @@ grade_a2,e79971d,finish,5.0,0,14.0,0,0,,flow figures; SLVT in synthesis only; st
 grade_a3,e79971d,sign-off,29.9,0,15.7,0,0,7537,SLVT synthesis and clock tree; 10 ps setup margins; scan input hold 24.4 ps; SIGNOFF FAIL: electrical (48 scan enable pins over 320 ps at SS) and record
 grade_a4,fb6ae18,sign-off,30.7,0,15.6,0,0,7537,SIGNOFF PASS 28 passed with --record; scan enable tree repaired; SLVT 12.8%; IR drop 2.86%; power 63.0 mW
 eco_1.1_sorted,f112994,ECO sign-off,29.7,0,14.0,0,0,7580,SIGNOFF PASS 30 passed; edits in sorted order; 269 cells added; 90 removed; 550 nets rerouted; scan input hold 18.2 ps
+release_1.2,c5436d4,release,30.7,0,15.6,0,0,7537,make signoff from a clean clone: 1.0 PASS 29 and 0 of 9 checks failed; 1.1 PASS 30 and 0 of 12; 1.2 PASS 29 and 0 of 13; --release on 1.2 SIGNOFF PASS; 100.3 + 29.3 min
