@@ -28,7 +28,7 @@ export SYNTH_NETLIST := $(BUILD)/synth/$(TOP).v
 
 .PHONY: all synth floorplan pdn global_place place flow equivalence early check_floorplan check_tests vt_share bench_sim shadow_hold ring_chain ci clean_flow versions power_sources signoff FORCE
 .PHONY: check_utilization check_floorplan_final check_clock_tree check_fanout scan_shift reset_x_check latency_netlist project_checks
-.PHONY: signoff_revision
+.PHONY: signoff_revision signoff_run
 .DELETE_ON_ERROR:
 
 # Revision 1.1 is an ECO on the routed 1.0 block. Its RTL and testbench are 1.0's with the patches of
@@ -44,6 +44,12 @@ ECO_MAKE = $(MAKE) --no-print-directory REVISION=1.1 BUILD=$(ECO_BUILD) DESIGN=$
 GRADE_SOURCES := build/grade/src
 GRADE_BUILD := build/grade/flow
 GRADE_MAKE = $(MAKE) --no-print-directory REVISION=1.2 BUILD=$(GRADE_BUILD) DESIGN=$(GRADE_SOURCES)/design.json THREADS=$(THREADS)
+# Release 1.3 is a metal-only ECO of the supply straps over the tap SRAMs, on the finished databases
+# of revision 1.1 and of the 1.25 GHz grade, each in a build of its own
+SUPPLY_BUILD := build/supply/flow
+GRADE_SUPPLY_BUILD := build/grade_supply/flow
+SUPPLY_MAKE = $(MAKE) --no-print-directory REVISION=1.3 BUILD=$(SUPPLY_BUILD) DESIGN=$(ECO_SOURCES)/design.json THREADS=$(THREADS)
+GRADE_SUPPLY_MAKE = $(MAKE) --no-print-directory REVISION=1.3-1g25 BUILD=$(GRADE_SUPPLY_BUILD) DESIGN=$(GRADE_SOURCES)/design.json THREADS=$(THREADS)
 FLOW_SETTINGS :=
 FUNC_SDC := constraints/func.sdc
 SYNTH_VT := RVT LVT
@@ -65,14 +71,36 @@ FUNC_SDC := constraints/func_1g25.sdc
 SYNTH_VT := RVT LVT SLVT
 LAYOUT_VT :=
 CLOCK_PERIOD_NS := 0.800
+else ifeq ($(REVISION),1.3)
+SIGNOFF_CONFIG := signoff/$(TOP)_supply.toml
+START_BUILD := $(ECO_BUILD)
+FLOORPLAN_BUILD := build/flow
+SYNTH_NETLIST := $(START_BUILD)/synth/$(TOP).v
+SCAN_CHAIN_REPORT = $(START_BUILD)/reports/scan_chains_eco.rpt
+HANDOFF_FIGURES := doc/handoff_figures_1.3.rst
+TB_DIR := $(ECO_SOURCES)/tb
+else ifeq ($(REVISION),1.3-1g25)
+SIGNOFF_CONFIG := signoff/$(TOP)_1g25_supply.toml
+START_BUILD := $(GRADE_BUILD)
+SYNTH_NETLIST := $(START_BUILD)/synth/$(TOP).v
+SCAN_CHAIN_REPORT = $(START_BUILD)/reports/scan_chains_clone.rpt
+HANDOFF_FIGURES := doc/handoff_figures_1.3_1g25.rst
+TB_DIR := $(ECO_SOURCES)/tb
+FLOW_SETTINGS := flow/settings_1g25.tcl
+FUNC_SDC := constraints/func_1g25.sdc
+SYNTH_VT := RVT LVT SLVT
+CLOCK_PERIOD_NS := 0.800
 else
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 SCAN_CHAIN_REPORT = $(REPORTS)/scan_chains_clone.rpt
 HANDOFF_FIGURES := doc/handoff_figures.rst
 TB_DIR := tb
 endif
+# Floorplan and placement that the final layout is checked against
+FLOORPLAN_BUILD ?= $(START_BUILD)
+SIGNOFF_DIR = build/signoff/$(basename $(notdir $(SIGNOFF_CONFIG)))
 
-all: handoff eco_handoff grade_handoff
+all: handoff eco_handoff grade_handoff supply_handoff grade_supply_handoff
 
 # Content stamps: a stamp's date moves only when its file's content does, so a stage is redone
 # when what it reads has changed and not when a file was merely touched or rebuilt alike. Each make
@@ -157,7 +185,7 @@ check_floorplan: $(BUILD)/place.odb
 # The same targets with the scan chains of the finished layout, where cloned registers have joined them
 check_floorplan_final: $(BUILD)/finish.odb
 	@mkdir -p $(REPORTS)
-	python3 scripts/check_floorplan.py --floorplan $(START_BUILD)/floorplan.def --placed $(START_BUILD)/place.def \
+	python3 scripts/check_floorplan.py --floorplan $(FLOORPLAN_BUILD)/floorplan.def --placed $(FLOORPLAN_BUILD)/place.def \
 		--final $(BUILD)/finish.def --settings flow/settings.tcl $(FLOW_SETTINGS) --instances $(BUILD)/instances.tcl --lef $(FLOORPLAN_LEFS) \
 		| tee $(REPORTS)/check_floorplan_final.rpt; exit $${PIPESTATUS[0]}
 
@@ -247,6 +275,10 @@ check_tests:
 		> $(REPORTS)/scan_input_hold_bad.rpt; then cat $(REPORTS)/scan_input_hold_bad.rpt; \
 		echo "scan input hold check did not fail on a bad input"; exit 1; fi
 	@grep -q "^FAIL  scan_input_hold:" $(REPORTS)/scan_input_hold_bad.rpt && echo "scan input hold check fails on the bad input as it should"
+	@if python3 scripts/release_figures.py --output $(REPORTS)/release_figures_bad.rst "bad=tests/cases/release_figures_bad" \
+		2> $(REPORTS)/release_figures_bad.log; then echo "release figures did not fail on a bad input"; exit 1; fi
+	@grep -q "cannot read the drop in 'Percentage drop" $(REPORTS)/release_figures_bad.log && [ ! -e $(REPORTS)/release_figures_bad.rst ] \
+		&& echo "release figures fail on the bad input as they should"
 	@python3 scripts/compare_abstracts.py --reference tests/cases/abstract_reference.lef --candidate tests/cases/abstract_bad.lef \
 		> $(REPORTS)/pins_match_bad.rpt; status=$$?; \
 	if [ $$status -ne 1 ]; then cat $(REPORTS)/pins_match_bad.rpt; echo "abstract comparison did not fail on a bad input"; exit 1; fi; \
@@ -302,7 +334,7 @@ PROJECT_CHECKS := check_utilization check_floorplan_final check_clock_tree check
 
 check_utilization: $(BUILD)/finish.odb
 	@mkdir -p $(REPORTS)
-	python3 scripts/check_utilization.py --floorplan $(START_BUILD)/floorplan.def --final $(BUILD)/finish.def \
+	python3 scripts/check_utilization.py --floorplan $(FLOORPLAN_BUILD)/floorplan.def --final $(BUILD)/finish.def \
 		--lef $(FLOORPLAN_LEFS) | tee $(REPORTS)/check_utilization.rpt; exit $${PIPESTATUS[0]}
 
 check_clock_tree: $(BUILD)/finish.odb $(BUILD)/views/$(TOP).spef
@@ -362,7 +394,7 @@ equivalence_final: $(BUILD)/views/$(TOP).v
 	@python3 scripts/remove_ports.py --fold-copies $(ROUTED_NETLIST) scan_out $(EQUIVALENCE_FINAL_DIR)/rtl/inputs/folded.v
 	@python3 scripts/remove_ports.py $(ROUTED_NETLIST) scan_out $(EQUIVALENCE_FINAL_DIR)/copies/inputs/routed.v
 	@cp $(EQUIVALENCE_FINAL_DIR)/rtl/inputs/folded.v $(EQUIVALENCE_FINAL_DIR)/copies/inputs/folded.v
-	@cp -r $(BUILD)/synth/stages $(EQUIVALENCE_FINAL_DIR)/rtl/inputs/stages
+	@cp -r $(dir $(SYNTH_NETLIST))stages $(EQUIVALENCE_FINAL_DIR)/rtl/inputs/stages
 	@python3 tools/equivalence_job.py --netlist folded.v --threads $(THREADS) $(TOP) $(EQUIVALENCE_LIBS) \
 		> $(EQUIVALENCE_FINAL_DIR)/rtl/job.yaml
 	@python3 tools/equivalence_job.py --golden routed.v --netlist folded.v --threads $(THREADS) $(TOP) $(EQUIVALENCE_LIBS) \
@@ -399,6 +431,7 @@ clean_flow:
 include flow/backend.mk
 include flow/eco.mk
 include flow/grade.mk
+include flow/supply.mk
 
 # Feed points of the drop analysis, from the finished layout and the chip's M8 pitch (integration notes)
 POWER_SOURCES := signoff/$(TOP).power.toml
@@ -409,16 +442,60 @@ power_sources: $(BUILD)/finish.odb
 		{ echo "$(POWER_SOURCES) differs from the finished layout: copy $(BUILD)/power_sources.toml over it"; exit 1; }
 
 # The whole sign-off of one revision's routed block, then the project's own checks; both run to the end
+signoff_run: backend power_sources
+	@signoff run $(SIGNOFF_CONFIG)
+
 signoff_revision: backend power_sources
-	@signoff run $(SIGNOFF_CONFIG); status=$$?; \
+	@$(MAKE) --no-print-directory signoff_run; status=$$?; \
 	$(MAKE) --no-print-directory project_checks; checks=$$?; \
 	echo "revision $(REVISION): sign-off exit $$status, project checks exit $$checks"; [ $$status -eq 0 ] && [ $$checks -eq 0 ]
 
-# Every release: 1.0 from the frozen RTL and scripts, the ECO on its routed database, then the
-# speed grade from revision 1.1's RTL
+# Every release. 1.0 is built from the frozen RTL and scripts first. Then two chains are built side by
+# side: the ECO of 1.1 on 1.0's database and the supply ECO on it, and the speed grade from 1.1's RTL
+# and the supply ECO on it. The sign-offs run one at a time, and each revision's project checks run
+# beside the next sign-off. Each step's output is in build/signoff_logs.
+SIGNOFF_LOGS := build/signoff_logs
+RELEASE_MAKES := "1.0|$(MAKE) --no-print-directory" "1.1|$(ECO_MAKE)" "1.2|$(GRADE_MAKE)" \
+	"1.3|$(SUPPLY_MAKE)" "1.3-1g25|$(GRADE_SUPPLY_MAKE)"
 signoff:
-	@$(MAKE) --no-print-directory signoff_revision; first=$$?; \
-	$(MAKE) --no-print-directory eco_sources && $(ECO_MAKE) signoff_revision; second=$$?; \
-	$(MAKE) --no-print-directory grade_sources && $(GRADE_MAKE) signoff_revision; third=$$?; \
-	echo "make signoff: revision 1.0 exit $$first, revision 1.1 exit $$second, release 1.2 (1.25 GHz) exit $$third"; \
-	[ $$first -eq 0 ] && [ $$second -eq 0 ] && [ $$third -eq 0 ]
+	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS); start=$$(date +%s); \
+	elapsed() { echo "$$(( ($$(date +%s) - start) / 60 )) min"; }; \
+	$(MAKE) --no-print-directory eco_sources grade_sources > $(SIGNOFF_LOGS)/sources.log 2>&1 \
+		|| { tail -20 $(SIGNOFF_LOGS)/sources.log; exit 1; }; \
+	$(MAKE) --no-print-directory backend > $(SIGNOFF_LOGS)/build_1.0.log 2>&1; built_1_0=$$?; \
+	( $(ECO_MAKE) backend > $(SIGNOFF_LOGS)/build_1.1.log 2>&1 && \
+		$(SUPPLY_MAKE) backend > $(SIGNOFF_LOGS)/build_1.3.log 2>&1 ) & eco_chain=$$!; \
+	( $(GRADE_MAKE) backend > $(SIGNOFF_LOGS)/build_1.2.log 2>&1 && \
+		$(GRADE_SUPPLY_MAKE) backend > $(SIGNOFF_LOGS)/build_1.3-1g25.log 2>&1 ) & grade_chain=$$!; \
+	wait $$eco_chain; built_eco=$$?; wait $$grade_chain; built_grade=$$?; \
+	echo "builds: 1.0 exit $$built_1_0, 1.1 and 1.3 exit $$built_eco, 1.2 and 1.3-1g25 exit $$built_grade, $$(elapsed)"; \
+	checks=""; \
+	for entry in $(RELEASE_MAKES); do revision=$${entry%%|*}; command=$${entry#*|}; \
+		$$command signoff_run > $(SIGNOFF_LOGS)/signoff_$$revision.log 2>&1; \
+		echo $$? > $(SIGNOFF_LOGS)/signoff_$$revision.status; \
+		grep "^figures:\|^SIGNOFF\|^FAIL\|^OPEN" $(SIGNOFF_LOGS)/signoff_$$revision.log | sed "s/^/$$revision: /"; \
+		( $$command project_checks > $(SIGNOFF_LOGS)/checks_$$revision.log 2>&1; \
+			echo $$? > $(SIGNOFF_LOGS)/checks_$$revision.status ) & checks="$$checks $$!"; \
+	done; \
+	for pid in $$checks; do wait $$pid; done; failed=0; \
+	for entry in $(RELEASE_MAKES); do revision=$${entry%%|*}; \
+		tail -1 $(SIGNOFF_LOGS)/checks_$$revision.log | sed "s/^/$$revision: /"; \
+		signoff_status=$$(cat $(SIGNOFF_LOGS)/signoff_$$revision.status); \
+		checks_status=$$(cat $(SIGNOFF_LOGS)/checks_$$revision.status); \
+		echo "revision $$revision: sign-off exit $$signoff_status, project checks exit $$checks_status"; \
+		[ $$signoff_status -eq 0 ] && [ $$checks_status -eq 0 ] || failed=1; \
+	done; \
+	echo "make signoff: $$(elapsed), $$([ $$failed -eq 0 ] && echo 'every release signed off' || echo 'a release failed')"; \
+	[ $$failed -eq 0 ]
+
+# Drop of each rail and power split of the releases that a chip takes, from their sign-off runs, for
+# the integration notes; the committed copy must match them
+RELEASE_FIGURES := doc/release_figures.rst
+.PHONY: release_figures
+release_figures:
+	@mkdir -p $(REPORTS)
+	@python3 scripts/release_figures.py --output $(REPORTS)/release_figures.rst \
+		"1.1, 1.125 GHz=build/signoff/$(TOP)_eco" "1.2, 1.25 GHz=build/signoff/$(TOP)_1g25" \
+		"1.3, 1.125 GHz=build/signoff/$(TOP)_supply" "1.3, 1.25 GHz=build/signoff/$(TOP)_1g25_supply"
+	@cmp -s $(REPORTS)/release_figures.rst $(RELEASE_FIGURES) || { diff -u $(RELEASE_FIGURES) $(REPORTS)/release_figures.rst | head -40; \
+		echo "$(RELEASE_FIGURES) differs from the sign-off runs: copy $(REPORTS)/release_figures.rst over it"; exit 1; }

@@ -9,8 +9,9 @@ UNIT_PICTURE := $(BUILD)/$(TOP)_units.png
 
 .PHONY: clone cts route finish gds views picture unit_picture backend
 
-# Layout stages after placement. Revision 1.1 makes its routed database by the ECO in flow/eco.mk.
-ifneq ($(REVISION),1.1)
+# Layout stages after placement. Revision 1.1 makes its routed database by the ECO in flow/eco.mk,
+# and release 1.3 by the supply ECO in flow/supply.mk.
+ifeq ($(filter 1.1 1.3 1.3-1g25,$(REVISION)),)
 $(eval $(call layout_stage,clone,$(call stamps,$(BUILD)/place.odb $(BUILD)/instances.tcl),flow/scan.tcl))
 $(eval $(call layout_stage,cts,$(call stamps,$(BUILD)/clone.odb),flow/scan.tcl))
 $(eval $(call layout_stage,route,$(call stamps,$(BUILD)/cts.odb),))

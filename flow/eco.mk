@@ -30,7 +30,7 @@ $(ECO_RUNS): eco_%: eco_sources
 endif
 
 # Revision 1.1's RTL, in the ECO and in the speed grade
-ifneq ($(filter 1.1 1.2,$(REVISION)),)
+ifneq ($(filter 1.1 1.2 1.3 1.3-1g25,$(REVISION)),)
 # Core and ring resets started in every clk cycle of a swap and of a query handshake, of every
 # length from 1 to 40 cycles and at three ring_clk phases, with the answer hold check bound into
 # the testbench. The cases are dealt out to THREADS simulator processes of one thread each.
@@ -152,7 +152,7 @@ eco_frozen: $(BUILD)/route.odb
 		--output $(BUILD)/frozen.toml
 	@cmp -s $(BUILD)/frozen.toml $(ECO_FROZEN) || { diff -u $(ECO_FROZEN) $(BUILD)/frozen.toml | head -20; \
 		echo "$(ECO_FROZEN) differs from the ECO: copy $(BUILD)/frozen.toml over it"; exit 1; }
-signoff_revision: eco_frozen
+signoff_run: eco_frozen
 
 # Hold slack of every endpoint against the 1.0 sign-off run: the scan inputs gain their margin, and
 # no endpoint that the ECO left alone loses more than a picosecond

@@ -28,6 +28,10 @@ PIN_SOURCE := build/flow/floorplan.def
 $(PIN_SOURCE):
 	@$(MAKE) --no-print-directory REVISION=1.0 BUILD=build/flow DESIGN=design.json THREADS=$(THREADS) floorplan
 $(BUILD)/floorplan.odb: $(call stamps,$(PIN_SOURCE))
+endif
+
+# Checks of the grade that the supply ECO's layouts share
+ifneq ($(filter 1.2 1.3 1.3-1g25,$(REVISION)),)
 
 # SLVT share of the routed netlist
 .PHONY: vt_share_final pins_match
@@ -42,11 +46,11 @@ pins_match: $(VIEWS)/$(TOP).lef
 	@python3 scripts/compare_abstracts.py --reference $(REFERENCE_ABSTRACT) --candidate $(VIEWS)/$(TOP).lef \
 		| tee $(REPORTS)/pins_match.rpt; exit $${PIPESTATUS[0]}
 
-# Hold of the scan inputs at FF, from the grade's sign-off run
+# Hold of the scan inputs at FF, from the layout's sign-off run
 .PHONY: scan_input_hold
 scan_input_hold:
 	@mkdir -p $(REPORTS)
-	@python3 scripts/hold_compare.py --after build/signoff/$(TOP)_1g25 --scan-only | tee $(REPORTS)/scan_input_hold.rpt; \
+	@python3 scripts/hold_compare.py --after $(SIGNOFF_DIR) --scan-only | tee $(REPORTS)/scan_input_hold.rpt; \
 	exit $${PIPESTATUS[0]}
 
 PROJECT_CHECKS += vt_share_final pins_match scan_input_hold reset_sweep
