@@ -478,6 +478,9 @@ signoff:
 			echo $$? > $(SIGNOFF_LOGS)/checks_$$revision.status ) & checks="$$checks $$!"; \
 	done; \
 	for pid in $$checks; do wait $$pid; done; failed=0; \
+	$(MAKE) --no-print-directory release_figures > $(SIGNOFF_LOGS)/release_figures.log 2>&1 \
+		&& echo "release figures: doc/release_figures.rst equals the sign-off runs" \
+		|| { tail -20 $(SIGNOFF_LOGS)/release_figures.log; failed=1; }; \
 	for entry in $(RELEASE_MAKES); do revision=$${entry%%|*}; \
 		tail -1 $(SIGNOFF_LOGS)/checks_$$revision.log | sed "s/^/$$revision: /"; \
 		signoff_status=$$(cat $(SIGNOFF_LOGS)/signoff_$$revision.status); \

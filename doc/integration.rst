@@ -16,11 +16,12 @@ to those tables by name.
 Revisions
 ---------
 
-Two revisions of the block and a speed grade are handed over. Revision 1.0 is the first
-release. Revision 1.1 is an ECO on its routed layout that changes what a
-core reset does to the page swap handshake (design review, DR-17) and adds
-hold margin on the scan inputs. For the chip, 1.1 differs from 1.0 in two
-ways only:
+Two revisions of the block, a speed grade of the second and release 1.3,
+which adds supply straps to both 1.1 and the grade, are handed over.
+Revision 1.0 is the first release. Revision 1.1 is an ECO on its routed
+layout that changes what a core reset does to the page swap handshake
+(design review, DR-17) and adds hold margin on the scan inputs. For the
+chip, 1.1 differs from 1.0 in two ways only:
 
 - A core reset may have any length and may start at any time, also while
   ``clk`` is stopped, and each copy comes to report it in STATUS without a
@@ -34,14 +35,29 @@ ways only:
 
 The outline, the pins and their order, the power grid, the latency and the
 port budgets are the same in both revisions, so a chip floorplan made for
-one takes the other. The figures of both builds are at the end.
+one takes the other.
+
+Revision 1.1 is now built with the ECO's edits in sorted order, as run
+``eco_1.1_sorted`` (commit ``f112994``). The cone rounds of the ECO name the
+changed points in an order that depends on the machine, and the edits had
+followed that order, so a ``make signoff`` on another machine had given 1.1
+another ECO (run record ECO of revision 1.1, Repeatability). The sorted
+build is the 1.1 that release 1.2 signed off and that the 1.125 GHz layout
+of 1.3 starts from. Its layout differs from the one released as ``v1.1``
+(commit ``52c11ca``) in the placement order of the same 221 cone cells and
+in the hold delay cells. The ECO adds 269 cells (48 delay cells instead of
+68), removes 90, moves or resizes none and reroutes 550 nets. Its whole
+sign-off ended in SIGNOFF PASS with 30 passed, setup and hold within 0.1 ps
+of the release and 18.2 ps of hold on the scan inputs at FF, and the
+hand-off figures of ``ring_clk`` moved by 1.3 ps at most. The function, the
+1.0 layout and the ``[frozen]`` table are unchanged.
 
 Release 1.2 is a speed grade of revision 1.1: the same RTL and function,
 laid out afresh for ``clk`` at 1.25 GHz (800 ps). Its abstract has the
-outline, the pins, their order and shapes, and the M7 supply straps of 1.0,
-so it takes the same slot of the column and meets the chip's M8 grid at the
-same crossings. The chip must do three things differently for a column of
-grade 1.2 copies:
+outline, the pins, their order and shapes, and the M7 supply straps of 1.0
+(the project check ``pins_match`` compares the abstracts), so it takes the
+same slot of the column and meets the chip's M8 grid at the same crossings.
+The chip must do three things differently for a column of grade 1.2 copies:
 
 - Run ``clk`` at 800 ps. The port budgets keep their absolute values (Port
   timing), since the chip's wires to the receive path, the combiner and the
@@ -50,11 +66,28 @@ grade 1.2 copies:
 - Balance its ``clk`` tree against the grade's own insertion, which is
   about 25 ps shorter than 1.1's at SS because the grade's tree is built
   from SLVT buffers (table Clock insertion of release 1.2).
-- Plan for 63.0 mW a copy and a drop of 2.86% of the block's own (Power).
+- Plan for the grade's higher power and drop (Power).
 
 Everything else, the ring, the resets and their firmware rules, scan and the
 latency in cycles, is that of revision 1.1. 12.8% of the grade's routed
 cells are SLVT (6,242 of 48,694), 24% are LVT and the rest RVT.
+
+Release 1.3 comes in two layouts, a metal-only ECO of revision 1.1 at
+1.125 GHz and one of the 1.25 GHz grade. Before it, the block's own drop sat
+almost entirely at the three tap SRAMs (``fakeregfile_64x64``) and left the
+chip little of a rail's budget (Power). Release 1.3 adds supply straps over
+these SRAMs, on M5 at a pitch of 1.08 um and on M6 at 2.7 um for each net,
+with their cuts. The cells, the netlist, the clock trees, the pins and their
+order, the outline, the M7 straps, the function of the timing views and the
+latency are those of the layout that each ECO starts from. Only the supply
+straps and vias over the tap SRAMs (straps on M5 and M6, vias from M4 to M7)
+and the wires of the nets that the router moved for them, on M2 to M7,
+differ. Some of those are clock nets, so the clock insertion and the port
+timing of the views moved by a few picoseconds (Figures of the build). A
+chip floorplan for 1.1 or 1.2 therefore takes the matching 1.3 layout as it
+is.
+
+The figures of every build are at the end.
 
 Outline and pins
 ----------------
@@ -217,7 +250,7 @@ The tables Inputs and Outputs give, for each port group at SS and FF, the
 setup and hold times and the clock to output delays of the models, the same
 figures counted from the register edge, and the margin that the models
 leave beyond each budget. The models are written in the functional mode,
-so the scan rows are held to 40% of 889 ps there (800 ps in release 1.2).
+so the scan rows are held to 40% of 889 ps there (800 ps at 1.25 GHz).
 In shift both clocks run at 10 ns and the scan budgets grow with the
 period.
 
@@ -375,26 +408,25 @@ edge, and each VSS strap is 10.8 um above a VDD strap. Since all copies sit
 at the same height, the same straps serve every copy. The block's drop
 analysis feeds every crossing of an M8 strap with an M7 strap of the same
 net. The feed points are listed in ``signoff/subband_convolver.power.toml``,
-which ``make power_sources`` checks against the finished layout. The chip's
-own drop from the bumps to these points comes on top of the block's, and
-the 3% budget of a rail is shared between the two levels. The block's own
-share is in the record of its sign-off run (Closure of the routed block).
+which ``make power_sources`` checks against the finished layout.
 
-One copy draws 56.4 mW on the testbench's workload, in the sign-off run of
-commit ``50eac21`` (run record Closure of the routed block), so sixteen
-copies draw 902.4 mW. Of the 56.4 mW,
-34.5 mW are the SRAMs', whose views are typical only, so that part is an
-estimate. The drop analysis takes the SRAMs at 2.0 mW for each
-``fakeram_256x64`` and 1.2 mW for each ``fakeregfile_64x64``, so the
-block's drop is an estimate as well.
+A rail may lose 3% of 0.7 V (21 mV) from the bumps to the cells. The block's
+analysis covers the part from the M8 crossings down, and the chip's own drop
+from the bumps to these points comes on top, so the chip gets what the block
+leaves. Release 1.3 has a sign-off goal of at most 1.5% of the block's own
+on each rail, so that the chip keeps at least 1.5% (10.5 mV). The tables
+below come from the whole sign-off run of 1.1, 1.2 and the two layouts of
+1.3.
 
-The 1.25 GHz grade of release 1.2 draws 63.0 mW a copy on the same workload,
-1,007 mW for sixteen, of which 38.2 mW are the SRAMs' and 1.0 mW leakage
-(run ``grade_a4``, commit ``fb6ae18``, run record Speed grade at 1.25 GHz).
-Its drop analysis takes the SRAMs at 2.23 and 1.34 mW, scaled to the faster
-access rate, and reads a drop of 2.86% of the block's own on the same feed
-points, with the grid of 1.0 unchanged. The chip's share of the 3% is
-therefore 0.14% for a column of grade 1.2 copies.
+.. include:: release_figures.rst
+
+The SRAMs' views are typical only. The sign-off's power analysis adds 2.0 mW
+to each ``fakeram_256x64`` and 1.2 mW to each ``fakeregfile_64x64`` (2.23 and
+1.34 mW at 1.25 GHz, scaled to the faster access rate) to what their Liberty
+gives on the workload, and the drop analysis draws that power from each SRAM:
+5.16 mW for a delay SRAM and 4.63 mW for a tap SRAM at 1.125 GHz (run
+``supply_1.3``). The SRAMs' share of the power and the block's drop are
+therefore estimates.
 
 Hand-off
 --------
@@ -402,11 +434,15 @@ Hand-off
 ``make handoff`` builds every view of revision 1.0 under ``build/flow`` and
 checks the figures of these notes against the build. ``make eco_handoff``
 does the same for revision 1.1 under ``build/eco/flow``, after the 1.0
-layout that its ECO starts from, ``make grade_handoff`` for the 1.25 GHz
-grade of release 1.2 under ``build/grade/flow``, and ``make`` builds all
-three. The views are build files and are never committed. The table names
-the files of 1.0, and those of 1.1 and 1.2 have the same names in their own
-folders. The grade's SDC comes from ``constraints/func_1g25.sdc``.
+layout that its ECO starts from, and ``make grade_handoff`` for the 1.25 GHz
+grade of release 1.2 under ``build/grade/flow``. For release 1.3, ``make
+supply_handoff`` builds the 1.125 GHz layout under ``build/supply/flow``
+after 1.1, and ``make grade_supply_handoff`` the 1.25 GHz layout under
+``build/grade_supply/flow`` after the grade. ``make`` builds all five. The
+views are build files and are never committed. The table names the files of
+1.0, and those of the other layouts have the same names in their own
+folders. The SDC of both 1.25 GHz layouts comes from
+``constraints/func_1g25.sdc``.
 
 =============== ==================== ===================================== ======================================
 view            make target          contents                              rests on
@@ -435,7 +471,11 @@ figures         ``handoff_figures``  the tables below, regenerated and     the v
                                      compared with                         the scan chain report
                                      ``doc/handoff_figures.rst`` (1.1:
                                      ``doc/handoff_figures_1.1.rst``,
-                                     1.2: ``doc/handoff_figures_1.2.rst``)
+                                     1.2: ``doc/handoff_figures_1.2.rst``,
+                                     1.3 at 1.125 GHz:
+                                     ``doc/handoff_figures_1.3.rst``,
+                                     1.3 at 1.25 GHz:
+                                     ``doc/handoff_figures_1.3_1g25.rst``)
 =============== ==================== ===================================== ======================================
 
 Timing through the SRAMs, the power and the drop rest on the SRAMs'
@@ -463,3 +503,13 @@ Release 1.2, 1.25 GHz
 ~~~~~~~~~~~~~~~~~~~~~
 
 .. include:: handoff_figures_1.2.rst
+
+Release 1.3, 1.125 GHz
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. include:: handoff_figures_1.3.rst
+
+Release 1.3, 1.25 GHz
+~~~~~~~~~~~~~~~~~~~~~
+
+.. include:: handoff_figures_1.3_1g25.rst
