@@ -17,3 +17,5 @@ grade_a3,e79971d,sign-off,29.9,0,15.7,0,0,7537,SLVT synthesis and clock tree; 10
 grade_a4,fb6ae18,sign-off,30.7,0,15.6,0,0,7537,SIGNOFF PASS 28 passed with --record; scan enable tree repaired; SLVT 12.8%; IR drop 2.86%; power 63.0 mW
 eco_1.1_sorted,f112994,ECO sign-off,29.7,0,14.0,0,0,7580,SIGNOFF PASS 30 passed; edits in sorted order; 269 cells added; 90 removed; 550 nets rerouted; scan input hold 18.2 ps
 release_1.2,c5436d4,release,30.7,0,15.6,0,0,7537,make signoff from a clean clone: 1.0 PASS 29 and 0 of 9 checks failed; 1.1 PASS 30 and 0 of 12; 1.2 PASS 29 and 0 of 13; --release on 1.2 SIGNOFF PASS; 100.3 + 29.3 min
+supply_1.3,6f858ec,ECO sign-off,29.7,0,13.7,0,0,7580,SIGNOFF PASS 29 passed with --record; supply straps over the tap SRAMs of 1.1; 0 cells changed; 479 nets rerouted; IR drop 1.16% VDD and 1.06% VSS; scan input hold 18.1 ps
+supply_1.3_1g25,6f858ec,ECO sign-off,30.7,0,15.6,0,0,7537,SIGNOFF PASS 29 passed with --record; supply straps over the tap SRAMs of the 1.25 GHz grade; 0 cells changed; 624 nets rerouted; IR drop 1.28% VDD and 1.17% VSS

@@ -31,6 +31,22 @@ subband_convolver_1g25,setup_slack_ns,0.030697
 subband_convolver_1g25,synth_cells,41690
 subband_convolver_1g25,timed_endpoints,41758
 subband_convolver_1g25,wire_length_um,221956
+subband_convolver_1g25_supply,bench_cycles,28797
+subband_convolver_1g25_supply,bench_output_samples_per_cycle,1
+subband_convolver_1g25_supply,bench_pipeline_stages,33
+subband_convolver_1g25_supply,cell_area_um2,7537
+subband_convolver_1g25_supply,core_area_um2,19200.1
+subband_convolver_1g25_supply,die_area_um2,20883.9
+subband_convolver_1g25_supply,excepted_endpoints,108
+subband_convolver_1g25_supply,exceptions,9
+subband_convolver_1g25_supply,hold_slack_ns,0.015573
+subband_convolver_1g25_supply,max_delays_ns,10.8
+subband_convolver_1g25_supply,period_ns,0.8
+subband_convolver_1g25_supply,power_mw,62.9551
+subband_convolver_1g25_supply,setup_slack_ns,0.030697
+subband_convolver_1g25_supply,synth_cells,41690
+subband_convolver_1g25_supply,timed_endpoints,41758
+subband_convolver_1g25_supply,wire_length_um,222298
 subband_convolver_eco,bench_cycles,26433
 subband_convolver_eco,bench_output_samples_per_cycle,1
 subband_convolver_eco,bench_pipeline_stages,33
@@ -47,3 +63,19 @@ subband_convolver_eco,setup_slack_ns,0.029715
 subband_convolver_eco,synth_cells,41714
 subband_convolver_eco,timed_endpoints,41722
 subband_convolver_eco,wire_length_um,224787
+subband_convolver_supply,bench_cycles,26433
+subband_convolver_supply,bench_output_samples_per_cycle,1
+subband_convolver_supply,bench_pipeline_stages,33
+subband_convolver_supply,cell_area_um2,7580.39
+subband_convolver_supply,core_area_um2,19200.1
+subband_convolver_supply,die_area_um2,20883.9
+subband_convolver_supply,excepted_endpoints,108
+subband_convolver_supply,exceptions,9
+subband_convolver_supply,hold_slack_ns,0.013744
+subband_convolver_supply,max_delays_ns,10.889
+subband_convolver_supply,period_ns,0.889
+subband_convolver_supply,power_mw,56.4021
+subband_convolver_supply,setup_slack_ns,0.029658
+subband_convolver_supply,synth_cells,41714
+subband_convolver_supply,timed_endpoints,41722
+subband_convolver_supply,wire_length_um,224775
