@@ -163,7 +163,10 @@ The grade's ECO was run again at 4 threads with ``SUPPLY_SHUFFLE=7``, which
 takes the tap SRAMs (here in the order word2, word1, word0) and the nets in
 the way in a random order, in a build folder of its own. ``route.def``
 (``ffbba08450c3538d``) and ``finish.def`` (``565b8d691caffe60``) were the
-same as the build at 8 threads in sorted order. The fill that the finish
+same as the build at 8 threads in sorted order. The 1.125 GHz ECO, run the
+same way with ``SUPPLY_SHUFFLE=3`` (order word1, word2, word0), gave the
+same ``route.def`` (``eed567080980aa22``) and ``finish.def``
+(``273d3bf63fbea46e``) as its build. The fill that the finish
 stage puts back is the same as the base's, instance by instance (321,549
 components in both), which ``[frozen]`` ``base_layers`` confirms.
 
