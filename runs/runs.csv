@@ -4,7 +4,7 @@ sizing_4taps,4a97cdf,synthesis,-95,-9879,,,,9090,synthesis estimate; OWN_TAPS=4;
 sizing_5taps,4a97cdf,synthesis,-84,-16891,,,,9599,synthesis estimate; OWN_TAPS=5; 41889 cells
 place_4taps,4a97cdf,detailed placement,11.7,0,,,,9866,SS ideal clocks; die 62.8 x 313.9 um
 place_5taps,79fc1ca,detailed placement,16.0,0,,,,10611,SS ideal clocks; die 64.6 x 323.1 um
-route_5taps,42731d1,finish,18.5,0,0.5,0,0,11162,flow's own extraction; setup SS, hold FF
+route_5taps,42731d1,finish,18.5,0,0.5,0,0,11162,flow's own extraction; setup SS; hold FF
 signoff_first,245ba8c,sign-off,29.3,0,-1.4,0,0,7557,5 checks failed: crossings; electrical; slack; rtl; record
 signoff_pass,ac97c4b,sign-off,19.6,0,15.8,0,0,7665,SIGNOFF PASS; IR drop 2.59%; power 57.4 mW
 signoff_closure,50eac21,sign-off,29.7,0,2.7,0,0,7566,SIGNOFF PASS; IR drop 2.59%; power 56.4 mW; 10056 scan stages
@@ -19,3 +19,5 @@ eco_1.1_sorted,f112994,ECO sign-off,29.7,0,14.0,0,0,7580,SIGNOFF PASS 30 passed;
 release_1.2,c5436d4,release,30.7,0,15.6,0,0,7537,make signoff from a clean clone: 1.0 PASS 29 and 0 of 9 checks failed; 1.1 PASS 30 and 0 of 12; 1.2 PASS 29 and 0 of 13; --release on 1.2 SIGNOFF PASS; 100.3 + 29.3 min
 supply_1.3,6f858ec,ECO sign-off,29.7,0,13.7,0,0,7580,SIGNOFF PASS 29 passed with --record; supply straps over the tap SRAMs of 1.1; 0 cells changed; 479 nets rerouted; IR drop 1.16% VDD and 1.06% VSS; scan input hold 18.1 ps
 supply_1.3_1g25,6f858ec,ECO sign-off,30.7,0,15.6,0,0,7537,SIGNOFF PASS 29 passed with --record; supply straps over the tap SRAMs of the 1.25 GHz grade; 0 cells changed; 624 nets rerouted; IR drop 1.28% VDD and 1.17% VSS
+release_1.3,5c181e0,release,29.7,0,13.7,0,0,7580,make signoff from a clean clone: 1.0 PASS 29 and 0 of 9 checks failed; 1.1 PASS 30 and 0 of 12; 1.2 PASS 29 and 0 of 13; 1.3 PASS 30 and 0 of 13; 1.3 at 1.25 GHz PASS 30 and 0 of 13; 129 min; --release on the 1.125 GHz layout SIGNOFF PASS 30 in 27.0 min; IR drop 1.16%
+release_1.3_1g25,5c181e0,release,30.7,0,15.6,0,0,7537,same make signoff; --release on the 1.25 GHz layout SIGNOFF PASS 30 in 24.8 min; IR drop 1.28%; 624 nets rerouted
