@@ -10,9 +10,13 @@ case was made to reset the core while ``acknowledge`` is really high, and
 revision 1.1 fixes it. The change for 1.1 was reviewed before its RTL was
 written, by a reviewer who had only the requirements, the specification and
 the proposed change. DR-18 to DR-23 are the faults found there, and DR-24
-came from a reading of the released revision 1.1. The table keeps each
-finding with the fix now in the specification and the test or run that
-covers it. Bench runs are named by their ``+test`` argument.
+came from a reading of the released revision 1.1. The floorplan of the
+compact derivative (specification, Compact floorplan) was reviewed before its
+first layout run by a reviewer who had only the requirements and that
+section, and DR-25 to DR-30 are its findings. The table keeps each finding
+with the fix now in the specification and the test or run that covers it.
+Bench runs are named by their ``+test`` argument, and layout runs by their
+name in ``runs/runs.csv``.
 
 Area, macro fit, pin counts per edge, port timing, the SRAM read paths, the
 clock tree, the power grid and flop fanout were recomputed in the first round
@@ -286,3 +290,67 @@ and held.
        will use again, and reads STATUS once more before it sends a swap.
      - None. In RTL simulation the lock reaches every register in the same
        edge, so the split outcomes cannot be shown there.
+   * - DR-25
+     - serious
+     - The density table of the compact plan counts the two SRAM pin
+       channels (1,035 um2) as room. Net of them the middle band's cells
+       (4,094 um2) fill 91% of its room, against 75% in 1.3 on the same
+       count, and the width left beside the tap column is 19.7 um, not
+       27.7 um.
+     - The table gives the room with and without the channels and the spill
+       past the column ends that follows. The pin channels stay, because the
+       SRAM inputs need their hold buffers there.
+     - ``compact_b``: global route without overflow (tightest gcell 91%),
+       no router violation, middle band at 62% of its room and 76% net of
+       the channels (``scripts/unit_figures.py --bands``).
+   * - DR-26
+     - moderate
+     - At a target density of 0.74 the middle band's room (4,107 um2 on the
+       plan's count) holds all 4,094 um2, so the stated 200 um2 spill does
+       not follow. Global placement also sees the netlist before about
+       440 um2 of buffers and clock tree are added there.
+     - The spill is derived from the room net of the channels and the
+       netlist before the flow's buffers (about 300 um2 at 0.74), and the
+       finished density of the band is stated from that.
+     - ``compact_b``: a tenth of the FIR's cells lie more than 3.6 um north
+       of the column's top, and the north and south bands end at 66% and
+       64%, the middle band at 62% (76% net of the channels).
+   * - DR-27
+     - moderate
+     - With the M7 pitch of 10.8 um the narrower core holds five pairs of
+       straps, and only one strap of each net lies over the delay SRAM
+       column, whose SRAMs draw two thirds of the SRAM power. The drop
+       estimate scaled by 1.2 where the current per feed point rises by 1.29.
+     - Six pairs at 9.6 um per net from the same offset, two of each net over
+       the delay column, 84 VDD and 78 VSS feed points.
+     - ``compact_a`` (10.8 um): 9.5 mV (1.36%) on VSS at a delay SRAM.
+       ``compact_b`` (9.6 um): 8.0 mV (1.14%) on VSS at a tap SRAM, the
+       delay SRAMs at 5.7 mV at most.
+   * - DR-28
+     - moderate
+     - The delay SRAM column is 0.8 um below the middle of the strip,
+       because its top is set from the SRAM heights and the gaps stack
+       downwards, and a scan pin moved down with the middle could come
+       closer than 4 um to the column.
+     - No change to the column, which is placed as in the 1.125 GHz block.
+       The floorplan stage stops on a pin beside an SRAM column or its
+       halo. The scan pins end 6.3 um below and start 4.1 um above the
+       column.
+     - ``compact_b`` floorplan; the sign-off's routing and DRC checks.
+   * - DR-29
+     - moderate
+     - A ceiling of 75% on the whole core lets 884 um2 more cells than 1.3
+       land in the middle band, which could pass the ceiling and still not
+       route.
+     - No band ceiling. The global route's overflow and the router's
+       violations decide whether the band routes, and the sign-off's routing
+       check judges the result. The band densities are reported for every
+       run that decides the floorplan.
+     - ``compact_b``: no overflow after the global route's repair, no router
+       violation, whole core at 69.7%.
+   * - DR-30
+     - minor
+     - The plan calls the FIR a third of the logic, where it holds 42% of the
+       cells and 45% of the standard cell area.
+     - Figures corrected in the plan.
+     - None needed.

@@ -672,3 +672,161 @@ M1 and M2 rails, M5 and M6 straps over the cells and the SRAMs (whose supply
 pins are on M4), and M7 straps, which are the block's supply pins. M8 and M9
 belong to the chip's grid, and the drop analysis is fed where the chip's M8
 straps cross the block's M7 straps (integration notes).
+
+Compact floorplan
+-----------------
+
+The compact derivative is revision 1.1 on a smaller outline, for a chip
+that wants the sixteen copies in less area. The RTL, the function, the
+clocks, the port budgets, the pins by side and their order, and the latency
+(P = 33) are those of revision 1.1. Only the outline and what follows from
+it change, and nothing is added to the logic to make it fit.
+
+Outline
+~~~~~~~
+
+The outline is derived from the same frozen 10,384 um2 of standard cells and
+SRAMs as the 1.125 GHz block, at 65% instead of 54%. That needs a core of
+15,975 um2. With the die five times as high as it is wide and the same
+2.16 um margin, the die comes out at 59.144 x 295.720 um (17,490 um2, 16%
+less than 20,884 um2). Its rows give a core of 54.810 x 291.330 um (1,015
+sites by 1,079 rows), 15,968 um2, so the starting utilization is 65.03%.
+The layout flow takes the frozen area and the 65% from its settings, so the
+outline does not follow the netlist.
+
+The layout of the 1.125 GHz block (release 1.3) shows where the cells go.
+Its figures by unit are below (``scripts/unit_figures.py`` on the finished
+layout of 1.3; the spans hold 80% of a unit's cells, and the wire is that of
+the nets that the unit drives).
+
+==================== ====== ========= =============== =========
+unit                 cells  area um2  y span um       wire um
+==================== ====== ========= =============== =========
+analysis filter       4,399     745    290 to 316       12,594
+forward FFT           4,811     738    253 to 293       15,293
+delay line            1,099   3,019    165 to 241       20,360
+tap store                70     709     90 to 167        3,735
+subband FIR          20,619   3,434     79 to 247       70,637
+inverse FFT           5,115     800     38 to 68        14,695
+synthesis filter      5,483     921      6 to 31        15,334
+control and ring        853     141    from 66 to 290    4,471
+flow buffers          5,881     463    47 to 270        53,041
+clock tree              510      96    28 to 292        13,672
+==================== ====== ========= =============== =========
+
+The delay line and tap store areas include their SRAMs (2,809 and 702 um2).
+The sample input and output stage (136 cells, 25 um2) sit at the two ends.
+The FIR holds 42% of the cells, 45% of the standard cell area and a third
+of the wire, and it lies beside the delay SRAM column over the column's whole
+height. Every other unit keeps to its own band of the strip.
+
+SRAMs
+~~~~~
+
+The SRAMs keep the places that the data flow gives them in the
+1.125 GHz block. The delay SRAMs are read into the window registers at the
+north end of the FIR and written from the forward FFT, so their column
+(4 x 42 um and three 0.54 um gaps, 169.62 um) stays flush with the east core
+edge in R0 over the middle of the strip, from 62.2 to 231.8 um. Its top is
+set from the SRAM heights alone and the gaps stack downwards, as in the
+1.125 GHz block, so the column sits 0.8 um below the middle. The tap SRAMs
+feed the FIR's tap registers and are written from the ring interface, so
+their column (3 x 28 um and two gaps, 85.08 um) stays flush with the west
+core edge in MY, from 62.7 um up to the middle of the strip at 147.8 um.
+Each SRAM keeps its 1 um halo and the 4 um soft blockage at its pin face.
+
+The FIR and the delay line use the space between the columns. Between the
+halos it is 27.73 um wide along the tap column (37.09 um above it), against
+33.18 um (42.54 um) in the 1.125 GHz block. The read data of the tap SRAMs
+(3 x 64 bits) leaves their east face, and the window data leaves the delay
+SRAMs' west face, on the horizontal layers. Along the 85 um of the tap
+column M4 and M6 give 1,772 and 1,329 tracks across the channel.
+
+Pins
+~~~~
+
+The pins are those of the 1.125 GHz block, shape for shape and in the same
+order on every edge. The north and south pins keep their x positions
+(19.9 to 28.3 um and 27.5 to 35.7 um), which lie well inside the narrower
+edges. The west and east pins move down with the middle of the strip, by
+13.632 um (284 M4 tracks), so the west window still starts 4 um above the
+middle, 4.1 um clear of the tap SRAM column. The scan inputs start 4.1 um
+above the delay SRAM column and the scan outputs end 6.3 um below it, both
+outside its 1 um halo.
+
+=============== ====== ===== =============================
+edge            pins   layer span
+=============== ====== ===== =============================
+north               25 M5    x 19.9 to 28.3 um
+south               29 M5    x 27.5 to 35.7 um
+west                39 M4    y 151.9 to 161.3 um
+east                19 M4    north and south of the delay SRAMs
+=============== ====== ===== =============================
+
+Power grid
+~~~~~~~~~~
+
+The grid is that of the 1.125 GHz block (Power), and the straps over the tap
+SRAMs that release 1.3 added by an ECO are part of it from the start. The
+power grid stage gives the tap SRAMs a grid of their own, with M5 straps on
+a 1.08 um pitch and M6 straps on a 2.7 um pitch for each net, cut down to
+their M4 supply pins and up to the M7 straps.
+
+The M7 straps keep their width (0.544 um) and their offset from the core
+edge, but their pitch goes from 10.8 to 9.6 um per net. At 10.8 um the
+narrower core would hold five pairs, and only one strap of each net would
+lie over the delay SRAM column (core x 38.1 to 54.8 um), whose four SRAMs
+draw two thirds of the SRAM power. At 9.6 um the core holds six pairs, at
+core x 1.0 to 49.0 um, so two straps of each net cross the delay column and
+the tap column keeps its strap at 1.0 um. The pitch is 150 M7 tracks. The
+chip's M8 straps (21.6 um per net, the first VDD strap 10.8 um above the
+south edge) meet them at 84 VDD and 78 VSS points, against 90 and 84 in the
+1.125 GHz block.
+
+The block draws the same power (56.4 mW on the workload in 1.3) on 16% less
+area. Its drop in 1.3 is 8.1 mV (1.16%) on VDD and 7.4 mV (1.06%) on VSS.
+With five pairs the feed points would carry 29% more current each, and if
+the whole drop lay in the straps and feeds it would reach 10.6 mV (1.52%),
+over the 1.5% that leaves the chip half of each rail. The six pairs keep
+the current per feed point within 8% of 1.3's, so we expect about 8.7 mV
+(1.25%). The static analysis of the sign-off decides, with the SRAMs among
+the points that it reports.
+
+Clocks
+~~~~~~
+
+The clock structure is that of Clocking. The trunk of the core tree is
+27 um shorter, and the ring tree serves the same cells near the west edge.
+
+Density
+~~~~~~~
+
+The table gives the standard cell area of the finished 1.3 layout by unit
+(flow buffers and clock tree shared out by unit) against the room for it in
+each band of the compact core. The middle band runs along the delay SRAM
+column and its halos, less the tap SRAM column and its halos. Its room is
+given with and without the two pin channels (1,035 um2), which global
+placement leaves empty and which legalization and repair may use.
+
+======== ============== ======== ========== ========= ======= ===========
+band     y um           room um2 net of     cells um2 density net density
+                                 channels
+======== ============== ======== ========== ========= ======= ===========
+north    232.8 to 293.5    3,325      3,325     1,613     49%    49% (36%)
+middle   61.2 to 232.8     5,550      4,515     4,094     74%    91% (75%)
+south    2.2 to 61.2       3,236      3,236     1,874     58%    58% (43%)
+======== ============== ======== ========== ========= ======= ===========
+
+The figures in parentheses count the 1.3 cells in the bands of the
+1.125 GHz core in the same way. The middle band cannot take all that lies
+beside the delay column in 1.3, so part of the FIR has to move past the
+column's ends. Global placement sees the netlist before the flow adds
+buffers and clock tree (about 440 um2 of them in the middle band), so it
+places about 3,650 um2 of logic there. At a target density of 0.74 the
+band's net room holds 3,340 um2 of it, and about 300 um2 of the FIR moves
+north and south, where the other bands have room. The buffers added later
+bring the middle band to about 84% of its net room. Over the whole core the
+finished cells are expected at 69% of the core (11,092 um2 in 1.3), and the
+layout must end below 75%. Whether the middle band routes is decided by the
+global route's overflow and the router's violations, which a density
+ceiling would only approximate.
