@@ -50,6 +50,11 @@ SUPPLY_BUILD := build/supply/flow
 GRADE_SUPPLY_BUILD := build/grade_supply/flow
 SUPPLY_MAKE = $(MAKE) --no-print-directory REVISION=1.3 BUILD=$(SUPPLY_BUILD) DESIGN=$(ECO_SOURCES)/design.json THREADS=$(THREADS)
 GRADE_SUPPLY_MAKE = $(MAKE) --no-print-directory REVISION=1.3-1g25 BUILD=$(GRADE_SUPPLY_BUILD) DESIGN=$(GRADE_SOURCES)/design.json THREADS=$(THREADS)
+# Release 1.4 is revision 1.1's RTL laid out afresh at 1.125 GHz on the compact outline, in a build of
+# its own
+COMPACT_SOURCES := build/compact/src
+COMPACT_BUILD := build/compact/flow
+COMPACT_MAKE = $(MAKE) --no-print-directory REVISION=1.4 BUILD=$(COMPACT_BUILD) DESIGN=$(COMPACT_SOURCES)/design.json THREADS=$(THREADS)
 FLOW_SETTINGS :=
 FUNC_SDC := constraints/func.sdc
 SYNTH_VT := RVT LVT
@@ -90,6 +95,17 @@ FLOW_SETTINGS := flow/settings_1g25.tcl
 FUNC_SDC := constraints/func_1g25.sdc
 SYNTH_VT := RVT LVT SLVT
 CLOCK_PERIOD_NS := 0.800
+else ifeq ($(REVISION),1.4)
+SIGNOFF_CONFIG := signoff/$(TOP)_compact.toml
+SCAN_CHAIN_REPORT = $(REPORTS)/scan_chains_clone.rpt
+HANDOFF_FIGURES := doc/handoff_figures_1.4.rst
+TB_DIR := $(ECO_SOURCES)/tb
+START_BUILD := $(BUILD)
+FLOW_SETTINGS := flow/settings_compact.tcl
+POWER_SOURCES := signoff/$(TOP)_compact.power.toml
+# The floorplan and utilization targets of the compact plan (specification, Compact floorplan)
+FLOORPLAN_TARGETS := --utilization 0.65 --pin-reference build/flow/floorplan.def
+UTILIZATION_TARGETS := --starting 65 --final-ceiling 75
 else
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 SCAN_CHAIN_REPORT = $(REPORTS)/scan_chains_clone.rpt
@@ -100,7 +116,7 @@ endif
 FLOORPLAN_BUILD ?= $(START_BUILD)
 SIGNOFF_DIR = build/signoff/$(basename $(notdir $(SIGNOFF_CONFIG)))
 
-all: handoff eco_handoff grade_handoff supply_handoff grade_supply_handoff
+all: handoff eco_handoff grade_handoff supply_handoff grade_supply_handoff compact_handoff
 
 # Content stamps: a stamp's date moves only when its file's content does, so a stage is redone
 # when what it reads has changed and not when a file was merely touched or rebuilt alike. Each make
@@ -179,7 +195,7 @@ FLOORPLAN_LEFS = $(LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef $(LEF_DIR)/asap7sc7p
 	$(LEF_DIR)/fakeram_256x64.lef $(LEF_DIR)/fakeregfile_64x64.lef
 check_floorplan: $(BUILD)/place.odb
 	python3 scripts/check_floorplan.py --floorplan $(BUILD)/floorplan.def --placed $(BUILD)/place.def \
-		--settings flow/settings.tcl $(FLOW_SETTINGS) --instances $(BUILD)/instances.tcl --lef $(FLOORPLAN_LEFS) \
+		--settings flow/settings.tcl $(FLOW_SETTINGS) --instances $(BUILD)/instances.tcl --lef $(FLOORPLAN_LEFS) $(FLOORPLAN_TARGETS) \
 		| tee $(REPORTS)/check_floorplan.rpt; exit $${PIPESTATUS[0]}
 
 # The same targets with the scan chains of the finished layout, where cloned registers have joined them
@@ -187,6 +203,7 @@ check_floorplan_final: $(BUILD)/finish.odb
 	@mkdir -p $(REPORTS)
 	python3 scripts/check_floorplan.py --floorplan $(FLOORPLAN_BUILD)/floorplan.def --placed $(FLOORPLAN_BUILD)/place.def \
 		--final $(BUILD)/finish.def --settings flow/settings.tcl $(FLOW_SETTINGS) --instances $(BUILD)/instances.tcl --lef $(FLOORPLAN_LEFS) \
+		$(FLOORPLAN_TARGETS) \
 		| tee $(REPORTS)/check_floorplan_final.rpt; exit $${PIPESTATUS[0]}
 
 # The project's checks must each fail on a known bad input
@@ -195,10 +212,11 @@ check_tests:
 	@python3 scripts/check_floorplan.py --floorplan tests/cases/check_floorplan_bad.def \
 		--placed tests/cases/check_floorplan_bad.def --settings tests/cases/check_floorplan_bad_settings.tcl \
 		--instances tests/cases/check_floorplan_bad_instances.tcl --lef $(FLOORPLAN_LEFS) \
-		> $(REPORTS)/check_floorplan_bad.rpt; status=$$?; \
+		--pin-reference tests/cases/check_floorplan_pin_reference.def > $(REPORTS)/check_floorplan_bad.rpt; status=$$?; \
 	if [ $$status -ne 1 ]; then cat $(REPORTS)/check_floorplan_bad.rpt; echo "floorplan check did not fail on a bad input"; exit 1; fi; \
 	for item in die_aspect utilization_setting delay_ram_orientation delay_ram_east_edge tap_ram_orientation \
-		macro_halos pin_sides west_pins_clear_of_tap_rams scan_flops scan_chains routing_layer_settings no_shapes_above_m7; do \
+		macro_halos pin_sides west_pins_clear_of_tap_rams scan_flops scan_chains routing_layer_settings no_shapes_above_m7 \
+		pin_order; do \
 		grep -q "^FAIL  $$item:" $(REPORTS)/check_floorplan_bad.rpt || { echo "floorplan check missed $$item"; exit 1; }; done
 	@python3 scripts/check_floorplan.py --floorplan tests/cases/check_floorplan_bad.def \
 		--placed tests/cases/check_floorplan_bad.def --final tests/cases/check_floorplan_bad.def \
@@ -335,7 +353,7 @@ PROJECT_CHECKS := check_utilization check_floorplan_final check_clock_tree check
 check_utilization: $(BUILD)/finish.odb
 	@mkdir -p $(REPORTS)
 	python3 scripts/check_utilization.py --floorplan $(FLOORPLAN_BUILD)/floorplan.def --final $(BUILD)/finish.def \
-		--lef $(FLOORPLAN_LEFS) | tee $(REPORTS)/check_utilization.rpt; exit $${PIPESTATUS[0]}
+		--lef $(FLOORPLAN_LEFS) $(UTILIZATION_TARGETS) | tee $(REPORTS)/check_utilization.rpt; exit $${PIPESTATUS[0]}
 
 check_clock_tree: $(BUILD)/finish.odb $(BUILD)/views/$(TOP).spef
 	@mkdir -p $(REPORTS)
@@ -432,9 +450,10 @@ include flow/backend.mk
 include flow/eco.mk
 include flow/grade.mk
 include flow/supply.mk
+include flow/compact.mk
 
 # Feed points of the drop analysis, from the finished layout and the chip's M8 pitch (integration notes)
-POWER_SOURCES := signoff/$(TOP).power.toml
+POWER_SOURCES ?= signoff/$(TOP).power.toml
 power_sources: $(BUILD)/finish.odb
 	python3 scripts/power_sources.py --def $(BUILD)/finish.def --pitch 21.6 --offset 10.8 \
 		--output $(BUILD)/power_sources.toml
@@ -450,25 +469,28 @@ signoff_revision: backend power_sources
 	$(MAKE) --no-print-directory project_checks; checks=$$?; \
 	echo "revision $(REVISION): sign-off exit $$status, project checks exit $$checks"; [ $$status -eq 0 ] && [ $$checks -eq 0 ]
 
-# Every release. 1.0 is built from the frozen RTL and scripts first. Then two chains are built side by
-# side: the ECO of 1.1 on 1.0's database and the supply ECO on it, and the speed grade from 1.1's RTL
-# and the supply ECO on it. The sign-offs run one at a time, and each revision's project checks run
-# beside the next sign-off. Each step's output is in build/signoff_logs.
+# Every release. 1.0 is built from the frozen RTL and scripts first. Then three chains are built side
+# by side: the ECO of 1.1 on 1.0's database and the supply ECO on it, the speed grade from 1.1's RTL
+# and the supply ECO on it, and the compact layout from 1.1's RTL. The sign-offs run one at a time, and
+# each revision's project checks run beside the next sign-off. Each step's output is in
+# build/signoff_logs.
 SIGNOFF_LOGS := build/signoff_logs
 RELEASE_MAKES := "1.0|$(MAKE) --no-print-directory" "1.1|$(ECO_MAKE)" "1.2|$(GRADE_MAKE)" \
-	"1.3|$(SUPPLY_MAKE)" "1.3-1g25|$(GRADE_SUPPLY_MAKE)"
+	"1.3|$(SUPPLY_MAKE)" "1.3-1g25|$(GRADE_SUPPLY_MAKE)" "1.4|$(COMPACT_MAKE)"
 signoff:
 	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS); start=$$(date +%s); \
 	elapsed() { echo "$$(( ($$(date +%s) - start) / 60 )) min"; }; \
-	$(MAKE) --no-print-directory eco_sources grade_sources > $(SIGNOFF_LOGS)/sources.log 2>&1 \
+	$(MAKE) --no-print-directory eco_sources grade_sources compact_sources > $(SIGNOFF_LOGS)/sources.log 2>&1 \
 		|| { tail -20 $(SIGNOFF_LOGS)/sources.log; exit 1; }; \
 	$(MAKE) --no-print-directory backend > $(SIGNOFF_LOGS)/build_1.0.log 2>&1; built_1_0=$$?; \
 	( $(ECO_MAKE) backend > $(SIGNOFF_LOGS)/build_1.1.log 2>&1 && \
 		$(SUPPLY_MAKE) backend > $(SIGNOFF_LOGS)/build_1.3.log 2>&1 ) & eco_chain=$$!; \
 	( $(GRADE_MAKE) backend > $(SIGNOFF_LOGS)/build_1.2.log 2>&1 && \
 		$(GRADE_SUPPLY_MAKE) backend > $(SIGNOFF_LOGS)/build_1.3-1g25.log 2>&1 ) & grade_chain=$$!; \
-	wait $$eco_chain; built_eco=$$?; wait $$grade_chain; built_grade=$$?; \
-	echo "builds: 1.0 exit $$built_1_0, 1.1 and 1.3 exit $$built_eco, 1.2 and 1.3-1g25 exit $$built_grade, $$(elapsed)"; \
+	$(COMPACT_MAKE) backend > $(SIGNOFF_LOGS)/build_1.4.log 2>&1 & compact_chain=$$!; \
+	wait $$eco_chain; built_eco=$$?; wait $$grade_chain; built_grade=$$?; wait $$compact_chain; built_compact=$$?; \
+	echo "builds: 1.0 exit $$built_1_0, 1.1 and 1.3 exit $$built_eco, 1.2 and 1.3-1g25 exit $$built_grade," \
+		"1.4 exit $$built_compact, $$(elapsed)"; \
 	checks=""; \
 	for entry in $(RELEASE_MAKES); do revision=$${entry%%|*}; command=$${entry#*|}; \
 		$$command signoff_run > $(SIGNOFF_LOGS)/signoff_$$revision.log 2>&1; \
@@ -499,6 +521,7 @@ release_figures:
 	@mkdir -p $(REPORTS)
 	@python3 scripts/release_figures.py --output $(REPORTS)/release_figures.rst \
 		"1.1, 1.125 GHz=build/signoff/$(TOP)_eco" "1.2, 1.25 GHz=build/signoff/$(TOP)_1g25" \
-		"1.3, 1.125 GHz=build/signoff/$(TOP)_supply" "1.3, 1.25 GHz=build/signoff/$(TOP)_1g25_supply"
+		"1.3, 1.125 GHz=build/signoff/$(TOP)_supply" "1.3, 1.25 GHz=build/signoff/$(TOP)_1g25_supply" \
+		"1.4, compact=build/signoff/$(TOP)_compact"
 	@cmp -s $(REPORTS)/release_figures.rst $(RELEASE_FIGURES) || { diff -u $(RELEASE_FIGURES) $(REPORTS)/release_figures.rst | head -40; \
 		echo "$(RELEASE_FIGURES) differs from the sign-off runs: copy $(REPORTS)/release_figures.rst over it"; exit 1; }

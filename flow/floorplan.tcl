@@ -27,7 +27,13 @@ foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set instance_area [expr {$instance_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
 }
-set core_area [expr {$instance_area / $core_utilization}]
+# A derivative sizes its outline from the area frozen at RTL freeze rather than from the netlist
+set outline_area $instance_area
+if {[info exists frozen_instance_area]} {
+    puts [format "outline: netlist instances %.1f um2, frozen %.1f um2" $instance_area $frozen_instance_area]
+    set outline_area $frozen_instance_area
+}
+set core_area [expr {$outline_area / $core_utilization}]
 # (w - 2m)(a w - 2m) = core area, solved for the die width w
 set a $die_aspect
 set m $core_margin
@@ -146,27 +152,51 @@ set_io_pin_constraint -pin_names [ports_matching {scan_en scan_in*}] -region rig
 set_io_pin_constraint -pin_names [ports_matching {scan_out*}] -region right:[expr {$east_south - $west_pin_span}]-$east_south
 place_pins -hor_layers M4 -ver_layers M5
 
-# A speed grade takes the released block's pins shape for shape, so that either fits the same slot
+# A speed grade takes the released block's pins shape for shape, so that either fits the same slot.
+# On a smaller outline the north and south pins keep their x, and the west and east pins move with
+# the middle of the strip by whole M4 tracks, so that every edge keeps its pins in the same order.
 if {[info exists pin_source_def]} {
     set handle [open $pin_source_def]
     set text [read $handle]
     close $handle
     if {![regexp {UNITS DISTANCE MICRONS (\d+) ;} $text -> def_units]} { error "$pin_source_def gives no units" }
     if {![regexp {\nPINS \d+ ;(.*?)\nEND PINS} $text -> pins_text]} { error "$pin_source_def has no pins" }
+    if {![regexp {\nDIEAREA \( 0 0 \) \( (\d+) (\d+) \) ;} $text -> source_width source_height]} {
+        error "$pin_source_def has no die area from the origin"
+    }
     set scale [expr {double([$block getDbUnitsPerMicron]) / $def_units}]
+    set die [$block getDieArea]
+    set edge_shift [dict create W {0 0} E [list [expr {[$die xMax] - round($source_width * $scale)}] 0] \
+        S {0 0} N [list 0 [expr {[$die yMax] - round($source_height * $scale)}]]]
+    if {[info exists pin_source_follow_middle]} {
+        set row_heights [lmap {- y} [regexp -all -inline {\nROW \S+ \S+ -?\d+ (-?\d+) } $text] {set y}]
+        set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+        set source_middle [expr {([tcl::mathfunc::min {*}$row_heights] + [tcl::mathfunc::max {*}$row_heights] + $row_height / $scale) \
+            * $scale / 2.0}]
+        set pitch [[[$block getTech] findLayer M4] getPitch]
+        set middle_shift [expr {round(([ord::microns_to_dbu $core_middle] - $source_middle) / $pitch) * $pitch}]
+        dict set edge_shift W [list 0 $middle_shift]
+        dict set edge_shift E [list [lindex [dict get $edge_shift E] 0] $middle_shift]
+        puts [format "pins: west and east pins move by %.3f um" [ord::dbu_to_microns $middle_shift]]
+    }
     set copied 0
     foreach entry [regexp -all -inline {\- \S+ \+ NET[^;]*;} $pins_text] {
         if {![regexp {^- (\S+) .*\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \).*\+ PLACED \( (-?\d+) (-?\d+) \) N ;$} \
                 $entry -> name layer_name x0 y0 x1 y1 x y]} {
             error "cannot read the pin entry '$entry' of $pin_source_def"
         }
+        set distances [list W $x E [expr {$source_width - $x}] S $y N [expr {$source_height - $y}]]
+        set edge [lindex [lsort -stride 2 -index 1 -integer $distances] 0]
+        lassign [dict get $edge_shift $edge] shift_x shift_y
+        set x [expr {round($x * $scale) + $shift_x}]
+        set y [expr {round($y * $scale) + $shift_y}]
         set bterm [$block findBTerm $name]
         if {$bterm eq "NULL"} { error "$pin_source_def has pin $name, which the design lacks" }
         foreach bpin [$bterm getBPins] { odb::dbBPin_destroy $bpin }
         set bpin [odb::dbBPin_create $bterm]
         set layer [[$block getTech] findLayer $layer_name]
-        odb::dbBox_create $bpin $layer [expr {round(($x + $x0) * $scale)}] [expr {round(($y + $y0) * $scale)}] \
-            [expr {round(($x + $x1) * $scale)}] [expr {round(($y + $y1) * $scale)}]
+        odb::dbBox_create $bpin $layer [expr {$x + round($x0 * $scale)}] [expr {$y + round($y0 * $scale)}] \
+            [expr {$x + round($x1 * $scale)}] [expr {$y + round($y1 * $scale)}]
         $bpin setPlacementStatus PLACED
         incr copied
     }
@@ -174,6 +204,21 @@ if {[info exists pin_source_def]} {
         error "$pin_source_def places $copied pins, the design has [llength [$block getBTerms]]"
     }
     puts "pins: $copied copied from $pin_source_def"
+
+    # A pin beside an SRAM column would sit on the column's M1 to M4 obstruction
+    foreach {edge column} [list W $tap_column E $delay_column] {
+        lassign $column - low - high
+        foreach bterm [$block getBTerms] {
+            foreach bpin [$bterm getBPins] {
+                set box [lindex [$bpin getBoxes] 0]
+                set at_edge [expr {$edge eq "W" ? [$box xMin] <= [$die xMin] : [$box xMax] >= [$die xMax]}]
+                set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+                if {$at_edge && $y >= $low - $macro_halo && $y <= $high + $macro_halo} {
+                    error "pin [$bterm getName] at $y um lies beside the SRAM column from $low to $high um"
+                }
+            }
+        }
+    }
 }
 
 # Taps, closer than the kit's 30 um rule

@@ -5,7 +5,6 @@ source [file join [file dirname [info script]] scan.tcl]
 source $build_dir/instances.tcl
 load_stage pdn
 
-set place_density 0.66
 global_placement -timing_driven -density $place_density
 
 # Chains by location, then a second pass that takes the new scan wires into account

@@ -23,15 +23,15 @@ grade_early: ; @$(GRADE_MAKE) early EARLY_STAGE=global_place
 grade_target: ; @$(GRADE_MAKE) $(TARGET)
 endif
 
-ifeq ($(REVISION),1.2)
+ifneq ($(filter 1.2 1.4,$(REVISION)),)
 PIN_SOURCE := build/flow/floorplan.def
 $(PIN_SOURCE):
 	@$(MAKE) --no-print-directory REVISION=1.0 BUILD=build/flow DESIGN=design.json THREADS=$(THREADS) floorplan
 $(BUILD)/floorplan.odb: $(call stamps,$(PIN_SOURCE))
 endif
 
-# Checks of the grade that the supply ECO's layouts share
-ifneq ($(filter 1.2 1.3 1.3-1g25,$(REVISION)),)
+# Checks of the grade that the supply ECO's layouts and the compact layout share
+ifneq ($(filter 1.2 1.3 1.3-1g25 1.4,$(REVISION)),)
 
 # SLVT share of the routed netlist
 .PHONY: vt_share_final pins_match
@@ -53,7 +53,8 @@ scan_input_hold:
 	@python3 scripts/hold_compare.py --after $(SIGNOFF_DIR) --scan-only | tee $(REPORTS)/scan_input_hold.rpt; \
 	exit $${PIPESTATUS[0]}
 
-PROJECT_CHECKS += vt_share_final pins_match scan_input_hold reset_sweep
+# The compact layout has an outline of its own, so only its pin order is held to 1.0's (check_floorplan_final)
+PROJECT_CHECKS += vt_share_final $(if $(filter 1.4,$(REVISION)),,pins_match) scan_input_hold reset_sweep
 endif
 
 # Worst setup path of each unit at a saved stage: make grade_target TARGET=unit_paths STAGE=place

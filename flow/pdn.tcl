@@ -11,7 +11,7 @@ set_voltage_domain -power VDD -ground VSS
 # Straps: width, spacing, pitch and offset in um
 set m5_strap {0.12 0.072 5.4 0.300}
 set m6_strap {0.288 0.096 5.4 0.513}
-set m7_strap {0.544 0.256 10.8 1.0}
+set m7_strap [list 0.544 0.256 $m7_strap_pitch 1.0]
 set m6_m7_cut_pitch {0.078 0.078}
 
 # Core grid
@@ -29,14 +29,22 @@ add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
 
 # SRAM grid: their supply pins run on M4, so M5 and M6 straps cross them and join the core's M7
-define_pdn_grid -name sram -macro -cells [list $delay_ram_master $tap_ram_master] -halo [lrepeat 4 $macro_halo] -grid_over_boundary
-foreach {layer strap} [list M5 $m5_strap M6 $m6_strap] {
-    lassign $strap width spacing pitch offset
-    add_pdn_stripe -grid sram -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
+set sram_grids [list sram [list $delay_ram_master $tap_ram_master] {}]
+# The tap SRAMs draw their current from few pin stripes, so a layout can give them denser straps
+if {[info exists tap_ram_strap_pitch]} {
+    set sram_grids [list sram [list $delay_ram_master] {} tap_sram [list $tap_ram_master] $tap_ram_strap_pitch]
 }
-add_pdn_connect -grid sram -layers {M4 M5}
-add_pdn_connect -grid sram -layers {M5 M6}
-add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
+foreach {grid masters pitches} $sram_grids {
+    define_pdn_grid -name $grid -macro -cells $masters -halo [lrepeat 4 $macro_halo] -grid_over_boundary
+    foreach {layer strap} [list M5 $m5_strap M6 $m6_strap] {
+        lassign $strap width spacing pitch offset
+        if {[dict exists $pitches $layer]} { set pitch [dict get $pitches $layer] }
+        add_pdn_stripe -grid $grid -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
+    }
+    add_pdn_connect -grid $grid -layers {M4 M5}
+    add_pdn_connect -grid $grid -layers {M5 M6}
+    add_pdn_connect -grid $grid -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
+}
 
 pdngen
 

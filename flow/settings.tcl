@@ -18,6 +18,13 @@ set core_utilization 0.54
 set frozen_die_width 64.628
 set macro_halo 1.0
 
+# Power grid
+# Pitch in um of each net's M7 straps, which are the block's supply pins
+set m7_strap_pitch 10.8
+
+# Global placement
+set place_density 0.66
+
 # Clock tree and its repair
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}

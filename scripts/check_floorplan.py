@@ -130,12 +130,12 @@ class Report:
             self.failures += 1
 
 
-def check_outline(report, floorplan, settings):
+def check_outline(report, floorplan, settings, target):
     x0, y0, x1, y1 = floorplan.die
     width, height = x1 - x0, y1 - y0
     report.item("die_aspect", abs(height / width - ASPECT) < 1e-3, f"die {width:.3f} x {height:.3f} um, ratio {height / width:.4f}")
-    report.item("utilization_setting", abs(float(settings.get("core_utilization", "nan")) - UTILIZATION) < 1e-9,
-                f"core_utilization = {settings.get('core_utilization')}")
+    report.item("utilization_setting", abs(float(settings.get("core_utilization", "nan")) - target) < 1e-9,
+                f"core_utilization = {settings.get('core_utilization')}, planned {target}")
     cx0, cy0, cx1, cy1 = floorplan.core()
     core_area = (cx1 - cx0) * (cy1 - cy0)
     area = 0.0
@@ -145,8 +145,8 @@ def check_outline(report, floorplan, settings):
         width, height = MACRO_SIZES[component["master"]]
         area += width * height
     utilization = area / core_area
-    report.item("starting_utilization", abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
-                f"{100 * utilization:.2f}% of {core_area:.1f} um2 at the floorplan")
+    report.item("starting_utilization", abs(utilization - target) <= UTILIZATION_TOLERANCE,
+                f"{100 * utilization:.2f}% of {core_area:.1f} um2 at the floorplan, planned {100 * target:.1f}%")
 
 
 def check_macros(report, design, settings):
@@ -229,6 +229,24 @@ def check_pins(report, design):
         middle = (design.die[1] + design.die[3]) / 2
         off = abs(clock["at"][1] - middle)
         report.item("clock_pin_mid_height", off < 0.1 * (design.die[3] - design.die[1]), f"clk at {clock['at'][1]:.2f} um, {off:.2f} um from the middle")
+
+
+def edge_order(design):
+    order = {}
+    for name, pin in design.pins.items():
+        if pin["special"] or pin["at"] is None:
+            continue
+        edge = edge_of(design, pin["at"])
+        along = pin["at"][0] if edge in ("north", "south") else pin["at"][1]
+        order.setdefault(edge, []).append((along, name))
+    return {edge: [name for _, name in sorted(pins)] for edge, pins in order.items()}
+
+
+def check_pin_order(report, design, reference):
+    got, wanted = edge_order(design), edge_order(reference)
+    wrong = [edge for edge in sorted(set(got) | set(wanted)) if got.get(edge) != wanted.get(edge)]
+    counts = ", ".join(f"{edge} {len(names)}" for edge, names in sorted(got.items()))
+    report.item("pin_order", not wrong, f"pins by edge {counts}; edges whose order differs from the reference: {wrong}")
 
 
 def driver_of(design, net):
@@ -361,6 +379,8 @@ def main():
     parser.add_argument("--instances", required=True, help="synchronizer instances written by make")
     parser.add_argument("--lef", nargs="+", required=True, help="cell and macro LEF files")
     parser.add_argument("--final", help="DEF of the finished layout, whose scan chains are checked as well")
+    parser.add_argument("--utilization", type=float, default=UTILIZATION, help="planned starting utilization")
+    parser.add_argument("--pin-reference", help="DEF whose pin order on every edge the placed design must keep")
     args = parser.parse_args()
     MACRO_SIZES.update(lef_sizes(args.lef))
     settings = {}
@@ -375,9 +395,11 @@ def main():
     if unknown:
         sys.exit(f"no LEF size for {sorted(unknown)[:5]}")
     report = Report()
-    check_outline(report, floorplan, settings)
+    check_outline(report, floorplan, settings, args.utilization)
     check_macros(report, placed, settings)
     check_pins(report, placed)
+    if args.pin_reference:
+        check_pin_order(report, placed, Design(args.pin_reference))
     check_scan(report, placed, instances)
     check_layers(report, placed, settings)
     if final:

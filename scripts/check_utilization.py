@@ -70,6 +70,8 @@ def main():
     parser.add_argument("--floorplan", required=True, help="DEF of the floorplan stage")
     parser.add_argument("--final", required=True, help="DEF of the finished layout")
     parser.add_argument("--lef", nargs="+", required=True, help="cell and macro LEF files")
+    parser.add_argument("--starting", type=float, default=STARTING, help="planned starting utilization in percent")
+    parser.add_argument("--final-ceiling", type=float, default=FINAL_CEILING, help="final utilization ceiling in percent")
     args = parser.parse_args()
     sizes = lef_sizes(args.lef)
     floorplan = Layout(args.floorplan)
@@ -92,12 +94,12 @@ def main():
 
     # Utilization at the floorplan and after finishing
     start, count, area = utilization(floorplan, sizes)
-    item("starting_utilization", abs(start - STARTING) <= STARTING_TOLERANCE,
+    item("starting_utilization", abs(start - args.starting) <= STARTING_TOLERANCE,
          f"{start:.2f}% ({count} cells and macros, {area:.1f} of {floorplan.core_area():.1f} um2), "
-         f"target {STARTING:.1f} +- {STARTING_TOLERANCE}")
+         f"target {args.starting:.1f} +- {STARTING_TOLERANCE}")
     end, count, area = utilization(final, sizes)
-    item("final_utilization", end < FINAL_CEILING,
-         f"{end:.2f}% ({count} cells and macros, {area:.1f} of {final.core_area():.1f} um2), below {FINAL_CEILING:.0f}")
+    item("final_utilization", end < args.final_ceiling,
+         f"{end:.2f}% ({count} cells and macros, {area:.1f} of {final.core_area():.1f} um2), below {args.final_ceiling:.0f}")
 
     print(f"{failures} failed")
     return 1 if failures else 0

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Write a speed grade's design.json from a revision's: the same RTL and bench at another clk period."""
+"""Write the design.json of a layout of a revision: the same RTL and bench with its own settings, constraints and clk period."""
 import argparse
 import json
 import os
@@ -9,8 +9,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--design", required=True, help="design.json of the revision")
     parser.add_argument("--period-ns", type=float, required=True)
-    parser.add_argument("--settings", required=True, help="the grade's stage settings")
-    parser.add_argument("--sdc", required=True, help="the grade's functional constraints")
+    parser.add_argument("--settings", required=True, help="the layout's stage settings")
+    parser.add_argument("--sdc", required=True, help="the layout's functional constraints")
     parser.add_argument("--output", required=True)
     arguments = parser.parse_args()
 
@@ -32,7 +32,7 @@ def main():
     os.makedirs(os.path.dirname(arguments.output), exist_ok=True)
     with open(arguments.output, "w") as handle:
         handle.write(text)
-    print(f"speed grade sources in {arguments.output}")
+    print(f"layout sources in {arguments.output}")
 
 
 if __name__ == "__main__":
