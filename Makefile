@@ -106,6 +106,8 @@ POWER_SOURCES := signoff/$(TOP)_compact.power.toml
 # The floorplan and utilization targets of the compact plan (specification, Compact floorplan)
 FLOORPLAN_TARGETS := --utilization 0.65 --pin-reference build/flow/floorplan.def
 UTILIZATION_TARGETS := --starting 65 --final-ceiling 75
+# Register copies that equivalence_final folds in a job of their own
+LATER_COPIES := twiddle_[iq]
 else
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 SCAN_CHAIN_REPORT = $(REPORTS)/scan_chains_clone.rpt
@@ -404,20 +406,33 @@ latency_netlist: $(BUILD)/views/$(TOP).v $(GATE_SIM)/lvt_cells.v
 # Equivalence of the routed netlist with the RTL, in two jobs. The checker pairs registers one to one,
 # so the register copies of clone.tcl are folded onto their sources for the job against the RTL. The
 # second job proves the folded netlist equal to the routed one, with each copy powering up like its source.
+# Where LATER_COPIES names registers, their copies are folded in a third job of their own, after the
+# second one has folded all others: with all folded at once, the checker could not relate the registers
+# of the compact layout and gave no answer (run record Compact layout, release 1.4).
 EQUIVALENCE_FINAL_DIR = $(realpath $(BUILD))/equivalence_final
+EQUIVALENCE_FINAL_JOBS := rtl copies $(if $(LATER_COPIES),later_copies)
 .PHONY: equivalence_final
 equivalence_final: $(BUILD)/views/$(TOP).v
 	@rm -rf $(EQUIVALENCE_FINAL_DIR) && mkdir -p $(EQUIVALENCE_FINAL_DIR)/rtl/inputs $(EQUIVALENCE_FINAL_DIR)/copies/inputs $(REPORTS)
 	@$(call equivalence_reference,$(TOP),$(EQUIVALENCE_FINAL_DIR)/rtl/inputs/reference.v,$(RTL_FILES),$(EQUIVALENCE_FINAL_DIR)/reference.log)
 	@python3 scripts/remove_ports.py --fold-copies $(ROUTED_NETLIST) scan_out $(EQUIVALENCE_FINAL_DIR)/rtl/inputs/folded.v
 	@python3 scripts/remove_ports.py $(ROUTED_NETLIST) scan_out $(EQUIVALENCE_FINAL_DIR)/copies/inputs/routed.v
-	@cp $(EQUIVALENCE_FINAL_DIR)/rtl/inputs/folded.v $(EQUIVALENCE_FINAL_DIR)/copies/inputs/folded.v
 	@cp -r $(dir $(SYNTH_NETLIST))stages $(EQUIVALENCE_FINAL_DIR)/rtl/inputs/stages
 	@python3 tools/equivalence_job.py --netlist folded.v --threads $(THREADS) $(TOP) $(EQUIVALENCE_LIBS) \
 		> $(EQUIVALENCE_FINAL_DIR)/rtl/job.yaml
 	@python3 tools/equivalence_job.py --golden routed.v --netlist folded.v --threads $(THREADS) $(TOP) $(EQUIVALENCE_LIBS) \
 		> $(EQUIVALENCE_FINAL_DIR)/copies/job.yaml
-	@for job in rtl copies; do start=$$(date +%s); \
+ifeq ($(LATER_COPIES),)
+	@cp $(EQUIVALENCE_FINAL_DIR)/rtl/inputs/folded.v $(EQUIVALENCE_FINAL_DIR)/copies/inputs/folded.v
+else
+	@mkdir -p $(EQUIVALENCE_FINAL_DIR)/later_copies/inputs
+	@python3 scripts/remove_ports.py --fold-copies --keep-copies '$(LATER_COPIES)' $(ROUTED_NETLIST) scan_out \
+		$(EQUIVALENCE_FINAL_DIR)/copies/inputs/folded.v
+	@cp $(EQUIVALENCE_FINAL_DIR)/copies/inputs/folded.v $(EQUIVALENCE_FINAL_DIR)/later_copies/inputs/routed.v
+	@cp $(EQUIVALENCE_FINAL_DIR)/rtl/inputs/folded.v $(EQUIVALENCE_FINAL_DIR)/later_copies/inputs/folded.v
+	@cp $(EQUIVALENCE_FINAL_DIR)/copies/job.yaml $(EQUIVALENCE_FINAL_DIR)/later_copies/job.yaml
+endif
+	@for job in $(EQUIVALENCE_FINAL_JOBS); do start=$$(date +%s); \
 		( $(call equivalence,$(EQUIVALENCE_FINAL_DIR)/$$job,$(EQUIVALENCE_FINAL_DIR)/$$job/equivalence.log) ); \
 		echo "$$job $$? $$(( $$(date +%s) - start ))" >> $(EQUIVALENCE_FINAL_DIR)/status.txt; done
 	@python3 tools/equivalence_job.py summary equivalence_final $(EQUIVALENCE_FINAL_DIR) \

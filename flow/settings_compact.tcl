@@ -21,3 +21,10 @@ set tap_ram_strap_pitch {M5 1.08 M6 2.7}
 # Global placement
 # The middle band beside the SRAM columns would otherwise fill beyond 74%
 set place_density 0.74
+
+# Routing
+# Hold slack at FF on the global routes for each chain's first flop, as in the speed grade, so that
+# sign-off keeps the scan inputs' 10 ps and more
+set scan_input_hold 25
+# The scan enable tree gets a repair of its own, since on the narrower core its slew passes the limit
+set repair_scan_enable 1

@@ -8,8 +8,9 @@ PIN = re.compile(r"\.(\w+)\(\s*(\\\S+\s|[^()\s]*)\s*\)")
 NAME = re.compile(r"\\\S+(?=\s)|[A-Za-z_][\w$]*")
 
 
-def fold_copies(text, source):
-    """Drop the register copies <register>_clone<N> and hand their loads to the register itself."""
+def fold_copies(text, source, keep=None):
+    """Drop the register copies <register>_clone<N> and hand their loads to the register itself, but
+    for the copies whose name matches keep."""
     instances = {}
     for match in INSTANCE.finditer(text):
         pins = {pin: net.strip() for pin, net in PIN.findall(match.group(3))}
@@ -20,7 +21,7 @@ def fold_copies(text, source):
     registers = set()
     for name, (pins, span) in instances.items():
         original = re.match(r"(.*)_clone\d+$", name)
-        if not original or not ({"Q", "QN"} & pins.keys()):
+        if not original or not ({"Q", "QN"} & pins.keys()) or (keep and re.search(keep, name)):
             continue
         register = original.group(1)
         if register not in instances:
@@ -56,8 +57,15 @@ def main():
     arguments = sys.argv[1:]
     fold = "--fold-copies" in arguments
     arguments = [argument for argument in arguments if argument != "--fold-copies"]
+    keep = None
+    if "--keep-copies" in arguments:
+        at = arguments.index("--keep-copies")
+        if at + 1 >= len(arguments):
+            sys.exit("--keep-copies needs a pattern")
+        keep = arguments[at + 1]
+        del arguments[at:at + 2]
     if len(arguments) < 3:
-        sys.exit("usage: remove_ports.py [--fold-copies] netlist.v PORT [PORT ...] out.v")
+        sys.exit("usage: remove_ports.py [--fold-copies [--keep-copies PATTERN]] netlist.v PORT [PORT ...] out.v")
     source, ports, target = arguments[0], arguments[1:-1], arguments[-1]
     with open(source) as handle:
         text = handle.read()
@@ -75,7 +83,7 @@ def main():
             sys.exit(f"{source}: no output declaration of {port}")
         header = re.search(r"\bmodule\s+\w+\s*\((.*?)\);", text, re.S)
     if fold:
-        text = fold_copies(text, source)
+        text = fold_copies(text, source, keep)
     with open(target, "w") as handle:
         handle.write(text)
 
