@@ -16,8 +16,9 @@ to those tables by name.
 Revisions
 ---------
 
-Two revisions of the block, a speed grade of the second and release 1.3,
-which adds supply straps to both 1.1 and the grade, are handed over.
+Two revisions of the block, a speed grade of the second, release 1.3,
+which adds supply straps to both 1.1 and the grade, and release 1.4, a
+compact layout of the second, are handed over.
 Revision 1.0 is the first release. Revision 1.1 is an ECO on its routed
 layout that changes what a core reset does to the page swap handshake
 (design review, DR-17) and adds hold margin on the scan inputs. For the
@@ -86,6 +87,17 @@ differ. Some of those are clock nets, so the clock insertion and the port
 timing of the views moved by a few picoseconds (Figures of the build). A
 chip floorplan for 1.1 or 1.2 therefore takes the matching 1.3 layout as it
 is.
+
+Release 1.4 is the compact layout: revision 1.1's RTL, function, clocks,
+port budgets and latency at 1.125 GHz, laid out afresh on a die of
+59.144 x 295.720 um (17,490 um2) instead of 64.628 x 323.140 um
+(specification, Compact floorplan). Its pins are those of 1.0 in the same
+order on every edge, but the west and east pins sit 13.632 um lower, with
+the middle of the strip, and its M7 straps have a pitch of 9.6 um instead of
+10.8 um. The straps over the tap SRAMs of 1.3 are part of its grid. A chip
+that takes it needs a floorplan of its own (A column of compact copies
+below). Everything else, the ring, the resets and their firmware rules, scan
+and the latency in cycles, is that of revision 1.1.
 
 The figures of every build are at the end.
 
@@ -176,6 +188,31 @@ is
 wide and 323.140 um high. The column's south edge must sit on the chip's
 row and horizontal track grid, which serves all sixteen copies at once
 because they share it.
+
+A column of compact copies
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The compact copies of release 1.4 go into the column in the same way, every
+copy in R0 for the same three reasons, and each channel needs the same
+3.9 um. The slice pitch is again rounded up to a multiple of 1.728 um, so
+that every copy lands on the chip's sites and tracks like copy 0:
+
+``59.144 + 4.792 = 63.936 um = 37 x 1.728 um``
+
+The channel is 4.792 um, and the column is
+
+``16 x 59.144 + 17 x 4.792 = 1,027.768 um``
+
+wide and 295.720 um high, 303,932 um2 against 358,819 um2 for a column of
+1.3 copies (1,110.412 x 323.140 um), 15.3% less. The west pins of each copy
+lie at 151.9 to 161.3 um and its scan pins at 54.9 to 55.9 um and 235.9 to
+275.8 um above the column's south edge, so each stretch of a channel again
+serves one group of pins. The chip's M8 straps keep their pitch and their
+phase to the column's south edge. They meet each copy's six VDD and six VSS
+M7 straps (at 3.96 to 51.96 um and 3.16 to 51.16 um from its west edge, on a
+9.6 um pitch) at 84 VDD and 78 VSS points, which
+``signoff/subband_convolver_compact.power.toml`` lists and ``make
+compact_target TARGET=power_sources`` checks against the finished layout.
 
 Clocks, strobe and sample buses
 -------------------------------
@@ -414,9 +451,12 @@ A rail may lose 3% of 0.7 V (21 mV) from the bumps to the cells. The block's
 analysis covers the part from the M8 crossings down, and the chip's own drop
 from the bumps to these points comes on top, so the chip gets what the block
 leaves. Release 1.3 has a sign-off goal of at most 1.5% of the block's own
-on each rail, so that the chip keeps at least 1.5% (10.5 mV). The tables
-below come from the whole sign-off run of 1.1, 1.2 and the two layouts of
-1.3.
+on each rail, so that the chip keeps at least 1.5% (10.5 mV), and release
+1.4 the same goal on its smaller die. The tables below come from the whole
+sign-off run of 1.1, 1.2, the two layouts of 1.3 and the compact layout of
+1.4. A column of sixteen compact copies draws the power of sixteen 1.3
+copies at 1.125 GHz (56.5 mW a copy, 904.1 mW for sixteen, run
+``compact_c``) on 15.3% less area.
 
 .. include:: release_figures.rst
 
@@ -438,7 +478,9 @@ layout that its ECO starts from, and ``make grade_handoff`` for the 1.25 GHz
 grade of release 1.2 under ``build/grade/flow``. For release 1.3, ``make
 supply_handoff`` builds the 1.125 GHz layout under ``build/supply/flow``
 after 1.1, and ``make grade_supply_handoff`` the 1.25 GHz layout under
-``build/grade_supply/flow`` after the grade. ``make`` builds all five. The
+``build/grade_supply/flow`` after the grade. ``make compact_handoff`` builds
+the compact layout of release 1.4 under ``build/compact/flow``. ``make``
+builds all six. The
 views are build files and are never committed. The table names the files of
 1.0, and those of the other layouts have the same names in their own
 folders. The SDC of both 1.25 GHz layouts comes from
@@ -475,7 +517,8 @@ figures         ``handoff_figures``  the tables below, regenerated and     the v
                                      1.3 at 1.125 GHz:
                                      ``doc/handoff_figures_1.3.rst``,
                                      1.3 at 1.25 GHz:
-                                     ``doc/handoff_figures_1.3_1g25.rst``)
+                                     ``doc/handoff_figures_1.3_1g25.rst``,
+                                     1.4: ``doc/handoff_figures_1.4.rst``)
 =============== ==================== ===================================== ======================================
 
 Timing through the SRAMs, the power and the drop rest on the SRAMs'
@@ -513,3 +556,8 @@ Release 1.3, 1.25 GHz
 ~~~~~~~~~~~~~~~~~~~~~
 
 .. include:: handoff_figures_1.3_1g25.rst
+
+Release 1.4, compact
+~~~~~~~~~~~~~~~~~~~~
+
+.. include:: handoff_figures_1.4.rst

@@ -21,3 +21,6 @@ supply_1.3,6f858ec,ECO sign-off,29.7,0,13.7,0,0,7580,SIGNOFF PASS 29 passed with
 supply_1.3_1g25,6f858ec,ECO sign-off,30.7,0,15.6,0,0,7537,SIGNOFF PASS 29 passed with --record; supply straps over the tap SRAMs of the 1.25 GHz grade; 0 cells changed; 624 nets rerouted; IR drop 1.28% VDD and 1.17% VSS
 release_1.3,5c181e0,release,29.7,0,13.7,0,0,7580,make signoff from a clean clone: 1.0 PASS 29 and 0 of 9 checks failed; 1.1 PASS 30 and 0 of 12; 1.2 PASS 29 and 0 of 13; 1.3 PASS 30 and 0 of 13; 1.3 at 1.25 GHz PASS 30 and 0 of 13; 129 min; --release on the 1.125 GHz layout SIGNOFF PASS 30 in 27.0 min; IR drop 1.16%
 release_1.3_1g25,5c181e0,release,30.7,0,15.6,0,0,7537,same make signoff; --release on the 1.25 GHz layout SIGNOFF PASS 30 in 24.8 min; IR drop 1.28%; 624 nets rerouted
+compact_a,3ad6d38 with m7_strap_pitch 10.8,route and drop,19.5,0,14.7,0,0,7609,compact outline 59.144 x 295.720 um at 65%; five M7 pairs at 10.8 um; flow figures at finish; tightest gcell 90%; IR drop 1.36% VSS and 1.24% VDD at the delay SRAMs (--only power and ir)
+compact_b,3ad6d38,sign-off,24.2,0,14.9,0,0,7610,six M7 pairs at 9.6 um; SIGNOFF FAIL 27 passed: electrical (scan enable slew 0.3265 ns on 2 pins) and record; IR drop 1.14%; equivalence_final copies job gave no answer
+compact_c,7202ac1,sign-off,25.6,0,16.2,0,0,7611,SIGNOFF PASS 28 passed with --record; scan enable repair and 25 ps scan input hold; IR drop 1.14% VSS and 1.11% VDD; scan input hold 26.9 ps; 12 of 12 project checks passed; die 17490 um2

@@ -47,6 +47,22 @@ subband_convolver_1g25_supply,setup_slack_ns,0.030697
 subband_convolver_1g25_supply,synth_cells,41690
 subband_convolver_1g25_supply,timed_endpoints,41758
 subband_convolver_1g25_supply,wire_length_um,222298
+subband_convolver_compact,bench_cycles,26433
+subband_convolver_compact,bench_output_samples_per_cycle,1
+subband_convolver_compact,bench_pipeline_stages,33
+subband_convolver_compact,cell_area_um2,7610.99
+subband_convolver_compact,core_area_um2,15967.8
+subband_convolver_compact,die_area_um2,17490.1
+subband_convolver_compact,excepted_endpoints,108
+subband_convolver_compact,exceptions,9
+subband_convolver_compact,hold_slack_ns,0.016239
+subband_convolver_compact,max_delays_ns,10.889
+subband_convolver_compact,period_ns,0.889
+subband_convolver_compact,power_mw,56.5054
+subband_convolver_compact,setup_slack_ns,0.025599
+subband_convolver_compact,synth_cells,41714
+subband_convolver_compact,timed_endpoints,41702
+subband_convolver_compact,wire_length_um,221016
 subband_convolver_eco,bench_cycles,26433
 subband_convolver_eco,bench_output_samples_per_cycle,1
 subband_convolver_eco,bench_pipeline_stages,33

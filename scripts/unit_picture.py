@@ -282,9 +282,10 @@ class Canvas:
     def um(self, value):
         return round(value * self.dbu)
 
-    def save(self, path, margin):
+    def save(self, path, margin, scale=None):
         box = self.top.bbox().enlarged(self.um(margin), self.um(margin))
-        width_pixels = round(HEIGHT_PIXELS * box.width() / box.height())
+        height_pixels = round(scale * box.height() / self.dbu) if scale else HEIGHT_PIXELS
+        width_pixels = round(height_pixels * box.width() / box.height())
         view = lay.LayoutView()
         view.set_config("background-color", "#ffffff")
         view.set_config("grid-visible", "false")
@@ -300,11 +301,11 @@ class Canvas:
             properties.width = width
             view.insert_layer(view.end_layers(), properties)
         view.max_hier()
-        view.save_image_with_options(path, width_pixels, HEIGHT_PIXELS, 0, 3, 0, box.to_dtype(self.layout.dbu), False)
-        return width_pixels
+        view.save_image_with_options(path, width_pixels, height_pixels, 0, 3, 0, box.to_dtype(self.layout.dbu), False)
+        return width_pixels, height_pixels
 
 
-def draw(path, dbu, die, components, classes, pins, sizes, blocks, design, added):
+def draw(path, dbu, die, components, classes, pins, sizes, blocks, design, added, scale=None):
     canvas = Canvas(dbu)
     um = canvas.um
     x0, y0, x1, y1 = die
@@ -428,7 +429,7 @@ def draw(path, dbu, die, components, classes, pins, sizes, blocks, design, added
              f"{sum(kind == FILL for kind in classes.values()):,} fill cells are not drawn."]
     canvas.add(grey_layer, text_region(notes, SMALL_TEXT, dbu).moved(left, y))
 
-    return canvas.save(path, margin=4)
+    return canvas.save(path, margin=4, scale=scale)
 
 
 def main():
@@ -437,6 +438,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True, help="cell and macro LEF files")
     parser.add_argument("--output", required=True, help="PNG to write")
     parser.add_argument("--changes", help="an ECO's change report, whose added cells are drawn on top")
+    parser.add_argument("--scale", type=float, help="pixels per um, so that two layouts can be shown at one scale")
     args = parser.parse_args()
 
     try:
@@ -456,7 +458,7 @@ def main():
             missing = sorted(name for name in added if name not in components)
             if missing:
                 raise PictureError(f"{len(missing)} added cells are not in the layout, among them {', '.join(missing[:5])}")
-        width = draw(args.output, dbu, die, components, classes, pins, sizes, blocks, design, added)
+        width, height = draw(args.output, dbu, die, components, classes, pins, sizes, blocks, design, added, args.scale)
     except PictureError as error:
         sys.exit(f"unit picture: {error}")
 
@@ -465,7 +467,7 @@ def main():
     print(f"{'class':28} {'cells':>8} {'traced':>8}")
     for label in [label for label, _, _ in UNITS] + [CLOCK_TREE, BUFFERS, WELL_TAPS, FILL]:
         print(f"{label:28} {counts[label]:8} {traced_count[label]:8}")
-    print(f"wrote {args.output}, {width} x {HEIGHT_PIXELS} pixels")
+    print(f"wrote {args.output}, {width} x {height} pixels")
 
 
 if __name__ == "__main__":
