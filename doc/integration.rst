@@ -106,7 +106,10 @@ Outline and pins
 
 The die is 64.628 x 323.140 um, and the core inside it 60.264 x 318.6 um
 (specification, Floorplan). The outline is fixed, so it does not change
-with a new layout.
+with a new layout of the same footprint. The compact layout of release 1.4
+has a die of 59.144 x 295.720 um and a core of 54.810 x 291.330 um
+(specification, Compact floorplan), with the same pins in the same order on
+every edge and its west and east pins 13.632 um lower.
 
 The floorplan puts the pins by interface:
 

@@ -24,3 +24,4 @@ release_1.3_1g25,5c181e0,release,30.7,0,15.6,0,0,7537,same make signoff; --relea
 compact_a,3ad6d38 with m7_strap_pitch 10.8,route and drop,19.5,0,14.7,0,0,7609,compact outline 59.144 x 295.720 um at 65%; five M7 pairs at 10.8 um; flow figures at finish; tightest gcell 90%; IR drop 1.36% VSS and 1.24% VDD at the delay SRAMs (--only power and ir)
 compact_b,3ad6d38,sign-off,24.2,0,14.9,0,0,7610,six M7 pairs at 9.6 um; SIGNOFF FAIL 27 passed: electrical (scan enable slew 0.3265 ns on 2 pins) and record; IR drop 1.14%; equivalence_final copies job gave no answer
 compact_c,7202ac1,sign-off,25.6,0,16.2,0,0,7611,SIGNOFF PASS 28 passed with --record; scan enable repair and 25 ps scan input hold; IR drop 1.14% VSS and 1.11% VDD; scan input hold 26.9 ps; 12 of 12 project checks passed; die 17490 um2
+release_1.4,db1ba52,release,25.6,0,16.2,0,0,7611,make signoff from a clean clone: 1.0 PASS 29 and 0 of 9 checks failed; 1.1 PASS 30 and 0 of 12; 1.2 PASS 29 and 0 of 13; 1.3 PASS 30 and 0 of 13; 1.3 at 1.25 GHz PASS 30 and 0 of 13; 1.4 PASS 29 and 0 of 12; 127 min; --release on the compact layout SIGNOFF PASS 29 in 15 min; die 17490 um2; IR drop 1.14%
