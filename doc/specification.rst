@@ -172,6 +172,19 @@ In every block each pair is written once and read once at delay D. While a
 swap fills the shadow history, each pair is also read a second time at the
 incoming delay D'. A bank is then busy in 6 of 16 cycles.
 
+In revision 1.5 each bank's clock passes a clock gate that is enabled by the
+bank's registered enable, the same signal that the macro samples on
+``ce_in``. The gate passes the edge that ends a cycle in which that enable is
+high, which is exactly the edge at which the bank reads or writes, so a bank
+is clocked in 4 of 16 cycles (6 during a swap) while the delay line runs, and
+not at all before the first strobe. No read is issued at D = 0 or D' = 0,
+where the window takes the write data, or for a block that the flush rule
+reads as zero, so at D = 0 a bank is clocked only for its two writes. In
+1.4 the simulation model of the delay SRAM set its read data to X on an edge
+with ``ce_in`` low. Without the edge the macro keeps its read data instead,
+and the window register takes a bank's data only in the cycle after its
+read, so nothing else changes.
+
 The read of pair ``k`` at D happens in the cycle in which slot ``2k+1``
 arrives, the shadow read at D' in the next cycle, and the write of the pair
 one cycle later again. With D = 0 (or D' = 0) the pair is not yet in the SRAM,
@@ -477,6 +490,16 @@ a page is active, never while none is (read enable low, taps read as zero).
 The core reads only the active page, and the ring side writes only unlocked
 pages, so a write and a read never meet on one address.
 
+In revision 1.5 each port's clock passes a clock gate enabled by that port's
+own registered enable. The read port is clocked while a page is active (the
+read enable is the page control's ``active_valid`` register), and the write
+port of one macro only for the ``ring_clk`` edge that writes into it (the ring
+side's ``tap_write_enable`` register for that macro). The macro holds its read
+data on an edge with the read enable low and without an edge alike. The
+zero taps while no page is active come from the tap store's ``read_valid``
+register, which follows the read enable by one cycle and clears the taps
+whenever the cycle before made no read, so the taps are unchanged.
+
 Resets alone
 ------------
 
@@ -621,6 +644,23 @@ the ring side's query flag, next page and D' are the exception. Their gate
 takes either reset only while ``request`` is low (Pages and swaps), and the
 reset lasts long enough for one such edge.
 
+Revision 1.5 adds a clock gate in front of every SRAM clock pin, inside the
+SRAM wrappers. Each gate is enabled by the register that the macro samples
+as the enable of that port, so the gate passes exactly the edges at which
+the macro acts, and ``scan_en`` opens it during shift like every other gate.
+Each enable register is cleared synchronously by its domain's synchronized
+reset, so a gate's enable only changes just after an edge of its clock,
+every SRAM clock stops during a reset, and the first edge after it comes
+with the first access.
+
+==================================== ======== ============================== =================================
+gate                                 clock    enable register                edges passed
+==================================== ======== ============================== =================================
+``u_delay_line.u_bankN.u_gate``      clk      ``bank_enable[N]``, delay line each read or write of bank N
+``u_tap_store.u_wordN.u_read_gate``  clk      ``active_valid``, page control every edge while a page is active
+``u_tap_store.u_wordN.u_write_gate`` ring_clk ``tap_write_enable[N]``, ring  each write into word N
+==================================== ======== ============================== =================================
+
 Floorplan
 ---------
 
@@ -664,6 +704,22 @@ whole block. The SRAM clock pins are taken off the tree while it is built and
 then hung on leaf buffers near them, because their large pin capacitance
 would slow a whole leaf. The ring clock has a small tree near the west edge
 for the ring interface and the tap SRAM write ports.
+
+In revision 1.5 each SRAM clock pin is driven by its clock gate, and the gate
+takes the place of the leaf buffer copy. Its clock input comes off the tree
+while the tree is built and is then fed from the input of the register leaf
+buffer nearest to the SRAM pin. The gate is placed halfway between that buffer
+and the pin and sized like the copy (ICGx4, for the pin's 25 fF), so the SRAM
+is clocked with the registers around it, with the gate's delay in place of the
+buffer's. The gates are connected before the setup and hold repair of the
+clock tree stage, which therefore sees their enables and the SRAM inputs
+with the new clock arrival. The enable registers hang on register leaves of
+the same tree, one leaf buffer below the gates' feeds, so an enable has
+nearly a whole cycle of setup. Its hold at the gate gains a leaf buffer's
+delay only where the register and the gate share a branch, and
+``active_valid`` feeds three read gates on different branches, so the
+clock-gating hold of every gate is left to the repair and the sign-off at
+FF.
 
 Power
 -----
@@ -830,3 +886,63 @@ finished cells are expected at 69% of the core (11,092 um2 in 1.3), and the
 layout must end below 75%. Whether the middle band routes is decided by the
 global route's overflow and the router's violations, which a density
 ceiling would only approximate.
+
+Low-power revision
+------------------
+
+Revision 1.5 is revision 1.1 with a clock gate in front of every SRAM clock
+pin (Scan and clock gating), laid out on the compact floorplan as release
+1.5. The function, the clocks, the port budgets, the outline, the pins shape
+for shape, the grid with its M7 straps and feed points, and the latency
+(P = 33) are those of release 1.4, so a chip floorplan for 1.4 takes 1.5
+unchanged. The goal is at most 48.0 mW a copy on the workload at 1.125 GHz,
+15% below the 56.5 mW of release 1.4, with at least 10 ps of setup slack left
+at SS beyond the 27 ps uncertainty.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+In release 1.4 the SRAMs take 34.5 mW of the 56.5 mW. Of that, 11.6 mW is
+the fixed figure of the requirements (2.0 mW a delay SRAM and 1.2 mW a tap
+SRAM) and 22.9 mW comes from the SRAMs' Liberty views, almost all of it on
+their clock pins. The views charge 1.345 pJ on each rising and each falling
+clock edge whether or not the macro is enabled, so each clock pin costs
+3.03 mW at 1.125 GHz and 0.27 mW at 100 MHz. The workload keeps the delay
+line running for only a fifth of its length, because most of it loads taps
+over the ring. The activity of the 1.4 sign-off gives these duties:
+
+====================== ============================== ========
+pin                    enable                         duty
+====================== ============================== ========
+delay SRAM ``clk``     ``ce_in``, each bank           4.4%
+tap SRAM ``rclk``      ``ren_in``, all three          19.3%
+tap SRAM ``wclk``      ``wen_in``, each word          5.4%
+====================== ============================== ========
+
+Expected saving
+~~~~~~~~~~~~~~~
+
+With the gates each clock pin switches only in the cycles that its enable
+gives. On the workload that removes 4 x 3.03 x 0.956 = 11.6 mW at the delay
+SRAMs, 3 x 3.03 x 0.807 = 7.3 mW at the tap read ports and 3 x 0.27 x 0.946
+= 0.8 mW at the tap write ports, about 19.7 mW, which would bring the copy to
+about 37 mW. The saving rests on the SRAMs' typical-only views and is an
+estimate. In steady operation, with a page active and the delay line
+running, the delay SRAMs are clocked in 4 of 16 cycles and the tap read port
+in every cycle, so the saving there is 4 x 3.03 x 0.75 = 9.1 mW at the delay
+SRAMs and 0.8 mW at the write ports. The ten gates add about 0.1 mW on their
+clock inputs. In the standard cells the gates change little beyond that,
+because the leaf buffer copies that they replace carried only the SRAM pins.
+
+The whole saving lies in the charge that the SRAMs' views put on a clock
+edge while the macro is disabled. A real macro spends little on such an edge
+beyond its pin (25 fF at 0.7 V is about 14 uW at 1.125 GHz). The goal is
+judged on the workload, which streams for the last 3.9 us of its 23.5 us
+(from 19.1 us, once a page is active). In steady operation, with a page
+active and the delay line running, the copy draws more than on the
+workload, because the tap read ports and the datapath then run in every
+cycle. The power in that window is given beside the workload's in the run
+record. The SRAM clocks of a copy also start in two steps, the delay SRAMs
+at the first strobe (about 3 mW a copy on the views' figures) and the tap
+read ports at the first swap (about 9 mW), and the sixteen copies take each
+step in the same cycle on the shared strobe (integration notes).
