@@ -55,6 +55,12 @@ GRADE_SUPPLY_MAKE = $(MAKE) --no-print-directory REVISION=1.3-1g25 BUILD=$(GRADE
 COMPACT_SOURCES := build/compact/src
 COMPACT_BUILD := build/compact/flow
 COMPACT_MAKE = $(MAKE) --no-print-directory REVISION=1.4 BUILD=$(COMPACT_BUILD) DESIGN=$(COMPACT_SOURCES)/design.json THREADS=$(THREADS)
+# Release 1.5 is revision 1.5, revision 1.1's RTL with a clock gate in front of every SRAM clock pin,
+# laid out afresh on the compact floorplan, in a build of its own
+LOW_POWER_REVISION := build/low_power/revision
+LOW_POWER_SOURCES := build/low_power/src
+LOW_POWER_BUILD := build/low_power/flow
+LOW_POWER_MAKE = $(MAKE) --no-print-directory REVISION=1.5 BUILD=$(LOW_POWER_BUILD) DESIGN=$(LOW_POWER_SOURCES)/design.json THREADS=$(THREADS)
 FLOW_SETTINGS :=
 FUNC_SDC := constraints/func.sdc
 SYNTH_VT := RVT LVT
@@ -108,6 +114,18 @@ FLOORPLAN_TARGETS := --utilization 0.65 --pin-reference build/flow/floorplan.def
 UTILIZATION_TARGETS := --starting 65 --final-ceiling 75
 # Register copies that equivalence_final folds in a job of their own
 LATER_COPIES := twiddle_[iq]
+else ifeq ($(REVISION),1.5)
+SIGNOFF_CONFIG := signoff/$(TOP)_low_power.toml
+SCAN_CHAIN_REPORT = $(REPORTS)/scan_chains_clone.rpt
+HANDOFF_FIGURES := doc/handoff_figures_1.5.rst
+TB_DIR := $(LOW_POWER_REVISION)/tb
+START_BUILD := $(BUILD)
+FLOW_SETTINGS := flow/settings_compact.tcl flow/settings_low_power.tcl
+# The outline, pins, grid and feed points of release 1.4
+POWER_SOURCES := signoff/$(TOP)_compact.power.toml
+FLOORPLAN_TARGETS := --utilization 0.65 --pin-reference build/flow/floorplan.def
+UTILIZATION_TARGETS := --starting 65 --final-ceiling 75
+LATER_COPIES := twiddle_[iq]
 else
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 SCAN_CHAIN_REPORT = $(REPORTS)/scan_chains_clone.rpt
@@ -118,7 +136,7 @@ endif
 FLOORPLAN_BUILD ?= $(START_BUILD)
 SIGNOFF_DIR = build/signoff/$(basename $(notdir $(SIGNOFF_CONFIG)))
 
-all: handoff eco_handoff grade_handoff supply_handoff grade_supply_handoff compact_handoff
+all: handoff eco_handoff grade_handoff supply_handoff grade_supply_handoff compact_handoff low_power_handoff
 
 # Content stamps: a stamp's date moves only when its file's content does, so a stage is redone
 # when what it reads has changed and not when a file was merely touched or rebuilt alike. Each make
@@ -305,6 +323,24 @@ check_tests:
 	for item in outline pin_order pin_shapes VDD_straps VSS_straps; do \
 		grep -q "^FAIL  $$item:" $(REPORTS)/pins_match_bad.rpt || { echo "abstract comparison missed $$item"; exit 1; }; done
 	@echo "abstract comparison fails on the bad input as it should"
+	@if python3 scripts/check_setup_margin.py --run tests/cases/setup_margin_bad --margin-ps 10 \
+		> $(REPORTS)/setup_margin_bad.rpt 2>&1; then cat $(REPORTS)/setup_margin_bad.rpt; \
+		echo "setup margin check did not fail on a bad input"; exit 1; fi
+	@grep -q "^FAIL  setup_margin: worst setup slack at SS 6.2 ps" $(REPORTS)/setup_margin_bad.rpt \
+		&& echo "setup margin check fails on the bad input as it should"
+	@$(MAKE) --no-print-directory low_power_sources > /dev/null
+	@rm -rf $(SIM)/gate_open_bad && mkdir -p $(SIM)/gate_open_bad && cp -r $(LOW_POWER_REVISION)/rtl $(SIM)/gate_open_bad/
+	@sed -i "s/\.enable(enable),/.enable(1'b1),/" $(SIM)/gate_open_bad/rtl/delay_ram.sv
+	@if cmp -s $(LOW_POWER_REVISION)/rtl/delay_ram.sv $(SIM)/gate_open_bad/rtl/delay_ram.sv; then \
+		echo "the delay SRAM gate's enable in the copy was not changed"; exit 1; fi
+	@if $(call simulate,$(shell python3 scripts/design_sources.py $(LOW_POWER_REVISION)/design.json bench_top),\
+		$(shell python3 scripts/design_sources.py $(LOW_POWER_REVISION)/design.json bench_files) tests/sram_gate_check.sv\
+		$(patsubst $(LOW_POWER_REVISION)/rtl/%,$(SIM)/gate_open_bad/rtl/%,$(shell python3 scripts/design_sources.py $(LOW_POWER_REVISION)/design.json files)) $(SIM_MODELS),\
+		$(CELL_MODELS),+test=workload +period_ns=$(CLOCK_PERIOD_NS),$(SIM)/gate_open_bad/workload.log) > /dev/null; then \
+		echo "SRAM gate check did not fail on a gate held open"; exit 1; fi; \
+	grep -m 1 "u_bank0.u_gate_check passed an edge with the enable at 0" $(SIM)/gate_open_bad/workload.log \
+		|| { echo "SRAM gate check missed the open gate"; exit 1; }
+	@echo "SRAM gate check fails on a gate held open as it should"
 	@$(MAKE) --no-print-directory reset_sweep_1_0 > $(REPORTS)/reset_sweep_1_0.log 2>&1 \
 		|| { tail -20 $(REPORTS)/reset_sweep_1_0.log; echo "reset sweep did not fail on revision 1.0 as it should"; exit 1; }
 	@tail -1 $(REPORTS)/reset_sweep_1_0.log
@@ -466,6 +502,7 @@ include flow/eco.mk
 include flow/grade.mk
 include flow/supply.mk
 include flow/compact.mk
+include flow/low_power.mk
 
 # Feed points of the drop analysis, from the finished layout and the chip's M8 pitch (integration notes)
 POWER_SOURCES ?= signoff/$(TOP).power.toml
@@ -486,26 +523,28 @@ signoff_revision: backend power_sources
 
 # Every release. 1.0 is built from the frozen RTL and scripts first. Then three chains are built side
 # by side: the ECO of 1.1 on 1.0's database and the supply ECO on it, the speed grade from 1.1's RTL
-# and the supply ECO on it, and the compact layout from 1.1's RTL. The sign-offs run one at a time, and
+# and the supply ECO on it, and the compact layout from 1.1's RTL followed by the low-power layout
+# from 1.5's RTL, whose pins are checked against the compact one's. The sign-offs run one at a time, and
 # each revision's project checks run beside the next sign-off. Each step's output is in
 # build/signoff_logs.
 SIGNOFF_LOGS := build/signoff_logs
 RELEASE_MAKES := "1.0|$(MAKE) --no-print-directory" "1.1|$(ECO_MAKE)" "1.2|$(GRADE_MAKE)" \
-	"1.3|$(SUPPLY_MAKE)" "1.3-1g25|$(GRADE_SUPPLY_MAKE)" "1.4|$(COMPACT_MAKE)"
+	"1.3|$(SUPPLY_MAKE)" "1.3-1g25|$(GRADE_SUPPLY_MAKE)" "1.4|$(COMPACT_MAKE)" "1.5|$(LOW_POWER_MAKE)"
 signoff:
 	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS); start=$$(date +%s); \
 	elapsed() { echo "$$(( ($$(date +%s) - start) / 60 )) min"; }; \
-	$(MAKE) --no-print-directory eco_sources grade_sources compact_sources > $(SIGNOFF_LOGS)/sources.log 2>&1 \
+	$(MAKE) --no-print-directory eco_sources grade_sources compact_sources low_power_sources > $(SIGNOFF_LOGS)/sources.log 2>&1 \
 		|| { tail -20 $(SIGNOFF_LOGS)/sources.log; exit 1; }; \
 	$(MAKE) --no-print-directory backend > $(SIGNOFF_LOGS)/build_1.0.log 2>&1; built_1_0=$$?; \
 	( $(ECO_MAKE) backend > $(SIGNOFF_LOGS)/build_1.1.log 2>&1 && \
 		$(SUPPLY_MAKE) backend > $(SIGNOFF_LOGS)/build_1.3.log 2>&1 ) & eco_chain=$$!; \
 	( $(GRADE_MAKE) backend > $(SIGNOFF_LOGS)/build_1.2.log 2>&1 && \
 		$(GRADE_SUPPLY_MAKE) backend > $(SIGNOFF_LOGS)/build_1.3-1g25.log 2>&1 ) & grade_chain=$$!; \
-	$(COMPACT_MAKE) backend > $(SIGNOFF_LOGS)/build_1.4.log 2>&1 & compact_chain=$$!; \
+	( $(COMPACT_MAKE) backend > $(SIGNOFF_LOGS)/build_1.4.log 2>&1 && \
+		$(LOW_POWER_MAKE) backend > $(SIGNOFF_LOGS)/build_1.5.log 2>&1 ) & compact_chain=$$!; \
 	wait $$eco_chain; built_eco=$$?; wait $$grade_chain; built_grade=$$?; wait $$compact_chain; built_compact=$$?; \
 	echo "builds: 1.0 exit $$built_1_0, 1.1 and 1.3 exit $$built_eco, 1.2 and 1.3-1g25 exit $$built_grade," \
-		"1.4 exit $$built_compact, $$(elapsed)"; \
+		"1.4 and 1.5 exit $$built_compact, $$(elapsed)"; \
 	checks=""; \
 	for entry in $(RELEASE_MAKES); do revision=$${entry%%|*}; command=$${entry#*|}; \
 		$$command signoff_run > $(SIGNOFF_LOGS)/signoff_$$revision.log 2>&1; \
@@ -537,6 +576,6 @@ release_figures:
 	@python3 scripts/release_figures.py --output $(REPORTS)/release_figures.rst \
 		"1.1, 1.125 GHz=build/signoff/$(TOP)_eco" "1.2, 1.25 GHz=build/signoff/$(TOP)_1g25" \
 		"1.3, 1.125 GHz=build/signoff/$(TOP)_supply" "1.3, 1.25 GHz=build/signoff/$(TOP)_1g25_supply" \
-		"1.4, compact=build/signoff/$(TOP)_compact"
+		"1.4, compact=build/signoff/$(TOP)_compact" "1.5, low power=build/signoff/$(TOP)_low_power"
 	@cmp -s $(REPORTS)/release_figures.rst $(RELEASE_FIGURES) || { diff -u $(RELEASE_FIGURES) $(REPORTS)/release_figures.rst | head -40; \
 		echo "$(RELEASE_FIGURES) differs from the sign-off runs: copy $(REPORTS)/release_figures.rst over it"; exit 1; }

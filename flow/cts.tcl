@@ -17,7 +17,18 @@ set block [ord::get_db_block]
 # SRAM clock pins off the trees
 # The tree builder would put the seven SRAMs on a macro tree of their own, clocked well before the
 # flops next to them. Their clock pins come off here and go onto a register leaf near each after
-# the tree is built.
+# the tree is built. Where a clock gate drives the pin alone, the gate's clock input comes off
+# instead, and the gate goes where the leaf buffer copy would.
+proc sram_clock_gate {iterm} {
+    set net [$iterm getNet]
+    if {[llength [$net getITerms]] != 2 || [llength [$net getBTerms]] != 0} { return NULL }
+    foreach candidate [$net getITerms] {
+        if {[$candidate isOutputSignal] && [string match ICG* [[[$candidate getInst] getMaster] getName]]} {
+            return [$candidate getInst]
+        }
+    }
+    return NULL
+}
 set sram_clocks {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
@@ -26,8 +37,13 @@ foreach inst [$block getInsts] {
         if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
         set clock [clock_source $iterm]
         if {$clock eq ""} { error "[$inst getName]/$pin is reached by no clock port" }
-        lappend sram_clocks [list $iterm $clock]
-        $iterm disconnect
+        set gate [sram_clock_gate $iterm]
+        lappend sram_clocks [list $iterm $clock $gate]
+        if {$gate eq "NULL"} {
+            $iterm disconnect
+        } else {
+            [$gate findITerm CLK] disconnect
+        }
     }
 }
 puts "SRAM clock pins taken off the trees: [llength $sram_clocks]"
@@ -85,7 +101,7 @@ foreach inst [$block getInsts] {
 }
 set report [open $build_dir/reports/cts_sram_clocks.rpt w]
 foreach item $sram_clocks {
-    lassign $item iterm clock
+    lassign $item iterm clock gate
     set macro [[$iterm getInst] getName]
     if {![dict exists $leaf_flops $clock]} { error "no ungated register leaf of $clock for $macro" }
     lassign [$iterm getAvgXY] found x y
@@ -100,9 +116,19 @@ foreach item $sram_clocks {
     if {$leaf eq "NULL"} { error "the leaf of [[$nearest getInst] getName] has no driver" }
     set leaf_driver [$leaf getInst]
     set parent [[$leaf_driver findITerm A] getNet]
+    lassign [$leaf_driver getLocation] leaf_x leaf_y
+    if {$gate ne "NULL"} {
+        $gate swapMaster [[ord::get_db] findMaster $sram_clock_gate_cell]
+        $gate setLocation [expr {($leaf_x + $x) / 2}] [expr {($leaf_y + $y) / 2}]
+        $gate setPlacementStatus PLACED
+        [$gate findITerm CLK] connect $parent
+        puts $report [format "%s/%s on %s: gate %s (%s) fed beside leaf %s of %s, %.1f um from %s" $macro \
+            [[$iterm getMTerm] getName] $clock [$gate getName] $sram_clock_gate_cell [[$nearest getNet] getName] \
+            [$leaf_driver getName] [ord::dbu_to_microns $best] [[$nearest getInst] getName]]
+        continue
+    }
     set name [string map {\\ "" [ _ ] _ . _} $macro]_[[$iterm getMTerm] getName]
     set copy [odb::dbInst_create $block [$leaf_driver getMaster] clkbuf_$name]
-    lassign [$leaf_driver getLocation] leaf_x leaf_y
     $copy setLocation [expr {($leaf_x + $x) / 2}] [expr {($leaf_y + $y) / 2}]
     $copy setPlacementStatus PLACED
     [$copy findITerm A] connect $parent

@@ -1,9 +1,9 @@
 # Libraries, constraints and checks that every stage uses
 
 source [file join [file dirname [info script]] settings.tcl]
-# A speed grade's own stage settings go on top
-if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
-    source $::env(FLOW_SETTINGS)
+# A layout's own stage settings go on top, in the order given
+if {[info exists ::env(FLOW_SETTINGS)]} {
+    foreach settings_file $::env(FLOW_SETTINGS) { source $settings_file }
 }
 set_thread_count $thread_count
 file mkdir $build_dir/reports
