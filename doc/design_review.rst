@@ -13,7 +13,10 @@ the proposed change. DR-18 to DR-23 are the faults found there, and DR-24
 came from a reading of the released revision 1.1. The floorplan of the
 compact derivative (specification, Compact floorplan) was reviewed before its
 first layout run by a reviewer who had only the requirements and that
-section, and DR-25 to DR-30 are its findings. The table keeps each finding
+section, and DR-25 to DR-30 are its findings. Revision 1.5, which gates the
+SRAM clocks, was reviewed before its layout by a reviewer who had only the
+requirements and the changed sections of the specification, and DR-31 to
+DR-39 are its findings. The table keeps each finding
 with the fix now in the specification and the test or run that covers it.
 Bench runs are named by their ``+test`` argument, and layout runs by their
 name in ``runs/runs.csv``.
@@ -354,3 +357,89 @@ and held.
        cells and 45% of the standard cell area.
      - Figures corrected in the plan.
      - None needed.
+   * - DR-31
+     - moderate
+     - A clock gate is slower than the buffer copy that it replaces, so the
+       SRAM clock arrives later. That costs setup on the delay SRAM read
+       into the window register at SS and hold at the SRAM inputs (about
+       50 ps a pin) at FF.
+     - The gate keeps the copy's feed and drive (ICGx4), and it is connected
+       before the setup and hold repair of the clock tree stage. The run
+       record compares the SRAM clock arrival, the read paths and the input
+       hold with release 1.4.
+     - ``low_power_a``: run record, SRAM clocks and paths.
+   * - DR-32
+     - moderate
+     - The gates join the tree after it is built, so their load on the feed
+       net was never balanced, and a connection made after the hold repair
+       would leave the enables and SRAM inputs unrepaired.
+     - The gate's clock pin takes the place of the copy's on the same net,
+       and the repair of the clock tree stage runs after the connection.
+     - ``low_power_a``: ``make check_clock_tree`` (port registers within
+       30 ps of the mean) and the sign-off's clock-gating checks at FF.
+   * - DR-33
+     - moderate
+     - ``active_valid`` feeds three read gates on different branches, so it
+       cannot sit one buffer below every gate's feed as the plan claimed. A
+       hold miss at a gate's enable shortens a clock pulse.
+     - The claim is withdrawn. The clock-gating hold of each gate is left to
+       the repair and to the sign-off's timing at FF.
+     - ``low_power_a``: clock-gating hold of the ten gates at FF (run
+       record).
+   * - DR-34
+     - minor
+     - The tap store was described as reading zero while no page is active
+       and as holding its read data, which one macro cannot both do.
+     - The plan names ``read_valid`` as the register that clears the taps,
+       and states what the SRAM models do on an edge with the enable low and
+       without an edge.
+     - Bench ``core_reset`` and ``reset_sweep`` on revision 1.5, and
+       ``make reset_x_check`` on its routed netlist.
+   * - DR-35
+     - serious
+     - A gate held open changes no output, so no test sees it, and the X
+       that the delay SRAM model gave between accesses in 1.4 is gone.
+     - A check bound into the SRAM wrappers (``tests/sram_gate_check.sv``)
+       fails on a gated edge without its enable and on a count of gated
+       edges that differs from the count of enabled ones. It runs with all
+       nine bench runs as a project check of 1.5 and in CI, and fails on
+       a copy of the RTL with a gate held open (``make check_tests``). It
+       runs on the RTL only, since the routed netlist has no wrappers.
+     - ``make sram_gates`` on revision 1.5: 10 gates in each of the nine
+       runs, no miss.
+   * - DR-36
+     - moderate
+     - The saving holds on the workload, which streams for its last fifth
+       only, but not in steady operation, where the tap read ports run in
+       every cycle, and the static drop now depends on the activity used.
+     - The goal is judged on the workload, as the limits state. The run
+       record gives the power and the drop of 1.4 and 1.5 also in the
+       streaming window of the workload (19.1 to 22.9 us).
+     - ``low_power_a``: sign-off power and drop in the streaming window
+       (run record).
+   * - DR-37
+     - minor
+     - The whole saving lies in the charge that the SRAM views put on a
+       clock edge while the macro is disabled, and the SRAM clocks of all
+       sixteen copies start on the same strobe.
+     - The plan says so, and the integration notes give the steps at the
+       first strobe and the first swap.
+     - None needed.
+   * - DR-38
+     - minor
+     - The plan did not say whether reads are issued at D = 0, at D' = 0 or
+       for blocks under the flush rule, which would cost edges whose data is
+       thrown away.
+     - None are issued (the main and shadow reads exclude the bypass and
+       invalid blocks), and the plan now says so.
+     - ``make sram_gates``: gated edges equal enabled ones in
+       ``latency`` (D = 0 and D = 127) and ``swap`` (D' = 0 to 127).
+   * - DR-39
+     - minor
+     - An enable register cleared directly by an asynchronously asserting
+       reset could change inside the gate's setup window and shorten a write
+       pulse.
+     - The three enable registers are cleared synchronously by their
+       domain's synchronized reset, and the plan says so.
+     - The sign-off's crossings check on ``low_power_a``, and the reset
+       sweep on revision 1.5.

@@ -65,3 +65,11 @@ setup_margin:
 
 PROJECT_CHECKS += setup_margin sram_gates
 endif
+
+# Power and drop in the workload's streaming window (19.1 to 22.9 us), for releases 1.4 and 1.5
+ifneq ($(filter 1.4 1.5,$(REVISION)),)
+STEADY_CONFIG := $(basename $(SIGNOFF_CONFIG)).steady.toml
+.PHONY: steady_power
+steady_power: backend power_sources
+	@signoff run $(STEADY_CONFIG) --only power,ir --out build/signoff/$(notdir $(basename $(STEADY_CONFIG)))
+endif
