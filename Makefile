@@ -328,6 +328,13 @@ check_tests:
 		echo "setup margin check did not fail on a bad input"; exit 1; fi
 	@grep -q "^FAIL  setup_margin: worst setup slack at SS 6.2 ps" $(REPORTS)/setup_margin_bad.rpt \
 		&& echo "setup margin check fails on the bad input as it should"
+	@for case in cut_line wrong_total; do \
+		if python3 scripts/power_breakdown.py --instances tests/cases/power_breakdown_bad/$${case}_instances.tsv \
+			--report tests/cases/power_breakdown_bad/report.json > $(REPORTS)/power_breakdown_$${case}.rpt 2>&1; then \
+			echo "power breakdown did not fail on the bad input $$case"; exit 1; fi; done
+	@grep -q "3 fields instead of 6" $(REPORTS)/power_breakdown_cut_line.rpt \
+		&& grep -q "the kinds add up to 4.1693 mW" $(REPORTS)/power_breakdown_wrong_total.rpt \
+		&& echo "power breakdown fails on the bad inputs as it should"
 	@$(MAKE) --no-print-directory low_power_sources > /dev/null
 	@rm -rf $(SIM)/gate_open_bad && mkdir -p $(SIM)/gate_open_bad && cp -r $(LOW_POWER_REVISION)/rtl $(SIM)/gate_open_bad/
 	@sed -i "s/\.enable(enable),/.enable(1'b1),/" $(SIM)/gate_open_bad/rtl/delay_ram.sv
@@ -338,7 +345,7 @@ check_tests:
 		$(patsubst $(LOW_POWER_REVISION)/rtl/%,$(SIM)/gate_open_bad/rtl/%,$(shell python3 scripts/design_sources.py $(LOW_POWER_REVISION)/design.json files)) $(SIM_MODELS),\
 		$(CELL_MODELS),+test=workload +period_ns=$(CLOCK_PERIOD_NS),$(SIM)/gate_open_bad/workload.log) > /dev/null; then \
 		echo "SRAM gate check did not fail on a gate held open"; exit 1; fi; \
-	grep -m 1 "u_bank0.u_gate_check passed an edge with the enable at 0" $(SIM)/gate_open_bad/workload.log \
+	grep -q "u_bank0.u_gate_check passed an edge with the enable at 0" $(SIM)/gate_open_bad/workload.log \
 		|| { echo "SRAM gate check missed the open gate"; exit 1; }
 	@echo "SRAM gate check fails on a gate held open as it should"
 	@$(MAKE) --no-print-directory reset_sweep_1_0 > $(REPORTS)/reset_sweep_1_0.log 2>&1 \

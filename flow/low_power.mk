@@ -66,10 +66,27 @@ setup_margin:
 PROJECT_CHECKS += setup_margin sram_gates
 endif
 
-# Power and drop in the workload's streaming window (19.1 to 22.9 us), for releases 1.4 and 1.5
+# Power and drop in the workload's streaming window (19.1 to 22.9 us), and the power breakdown, for
+# releases 1.4 and 1.5
 ifneq ($(filter 1.4 1.5,$(REVISION)),)
 STEADY_CONFIG := $(basename $(SIGNOFF_CONFIG)).steady.toml
 .PHONY: steady_power
 steady_power: backend power_sources
 	@signoff run $(STEADY_CONFIG) --only power,ir --out build/signoff/$(notdir $(basename $(STEADY_CONFIG)))
+
+# Power of the layout's sign-off run by unit and by kind. The clock-pin run reads the libraries,
+# database, parasitics and activity that the sign-off's power analysis read.
+SIGNOFF_POWER = $(SIGNOFF_DIR)/power/power.tcl
+signoff_power_input = $(shell sed -n 's/^set ::so::$(1) "\{0,1\}\(.*\)"\{0,1\}$$/\1/p' $(SIGNOFF_POWER) | sed 's/^\[list //; s/\]$$//; s/"//g')
+.PHONY: power_breakdown
+power_breakdown:
+	@mkdir -p $(REPORTS)
+	@test -f $(SIGNOFF_POWER) || { echo "$(SIGNOFF_POWER) is missing: run the sign-off first"; exit 1; }
+	@POWER_LIBS="$(call signoff_power_input,libs)" POWER_ODB=$(call signoff_power_input,odb) \
+		POWER_SPEF=$(call signoff_power_input,spef) POWER_ACTIVITY=$(call signoff_power_input,annotate) \
+		POWER_SDC=$(SIGNOFF_DIR)/power/ports.sdc POWER_TABLE=$(REPORTS)/power_clock_pins.tsv \
+		openroad -no_init -no_splash -threads 4 -exit scripts/power_clock_pins.tcl > $(BUILD)/power_clock_pins.log 2>&1 \
+		|| { tail -20 $(BUILD)/power_clock_pins.log; exit 1; }
+	@python3 scripts/power_breakdown.py $(SIGNOFF_DIR) --clock-pins $(REPORTS)/power_clock_pins.tsv \
+		--netlist $(SIGNOFF_DIR)/layout/final.v | tee $(REPORTS)/power_breakdown.rst; exit $${PIPESTATUS[0]}
 endif
