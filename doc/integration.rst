@@ -16,9 +16,10 @@ to those tables by name.
 Revisions
 ---------
 
-Two revisions of the block, a speed grade of the second, release 1.3,
-which adds supply straps to both 1.1 and the grade, and release 1.4, a
-compact layout of the second, are handed over.
+Three revisions of the block, a speed grade of the second, release 1.3,
+which adds supply straps to both 1.1 and the grade, release 1.4, a compact
+layout of the second, and release 1.5, which is revision 1.5 on the compact
+layout, are handed over.
 Revision 1.0 is the first release. Revision 1.1 is an ECO on its routed
 layout that changes what a core reset does to the page swap handshake
 (design review, DR-17) and adds hold margin on the scan inputs. For the
@@ -98,6 +99,25 @@ the middle of the strip, and its M7 straps have a pitch of 9.6 um instead of
 that takes it needs a floorplan of its own (A column of compact copies
 below). Everything else, the ring, the resets and their firmware rules, scan
 and the latency in cycles, is that of revision 1.1.
+
+Release 1.5 is revision 1.5 on the compact floorplan of 1.4. Revision 1.5 is
+revision 1.1 with a clock gate in front of every SRAM clock pin, so that an
+SRAM sees a clock edge only when it reads or writes (specification,
+Low-power revision). Nothing changes for the chip at the pins or the
+outline: the abstract has 1.4's outline, pins, pin shapes and M7 straps (the
+project check ``pins_match`` compares them with 1.4's abstract), and the
+drop analysis uses 1.4's feed points. The function, the port budgets, the
+latency in cycles, the ring, the resets and scan are those of 1.1. A chip
+floorplan for 1.4 therefore takes 1.5 unchanged. Two things differ for the
+chip:
+
+- The ``clk`` tree of 1.5 is about 26 ps later at SS (mean insertion 211.2
+  against 184.9 ps) and its ``ring_clk`` tree about 24 ps, so the port timing
+  of its views differs from 1.4's within the same budgets. A chip timed with
+  1.4's views must time again with 1.5's (Figures of the build).
+- Each copy draws 36.8 mW on the workload against 56.5 mW, but the saving
+  is smaller while samples stream, and the SRAM clocks of all copies start on
+  the same strobe (Power).
 
 The figures of every build are at the end.
 
@@ -459,7 +479,9 @@ on each rail, so that the chip keeps at least 1.5% (10.5 mV), and release
 sign-off run of 1.1, 1.2, the two layouts of 1.3 and the compact layout of
 1.4. A column of sixteen compact copies draws the power of sixteen 1.3
 copies at 1.125 GHz (56.5 mW a copy, 904.1 mW for sixteen, run
-``compact_c``) on 15.3% less area.
+``compact_c``) on 15.3% less area. A column of sixteen copies of 1.5 draws
+588.3 mW on the workload (36.8 mW a copy, run ``low_power_a``), of which
+14.9 mW a copy is the SRAMs' estimate and 21.9 mW the standard cells.
 
 .. include:: release_figures.rst
 
@@ -470,6 +492,29 @@ gives on the workload, and the drop analysis draws that power from each SRAM:
 5.16 mW for a delay SRAM and 4.63 mW for a tap SRAM at 1.125 GHz (run
 ``supply_1.3``). The SRAMs' share of the power and the block's drop are
 therefore estimates.
+
+The workload streams samples only in its last 3.9 us, after it has loaded the
+taps over the ring, so its figures understate a copy that streams all the
+time. In the workload's streaming window (19.1 to 22.9 us, ``make
+compact_target TARGET=steady_power`` and ``make low_power_target
+TARGET=steady_power``) the figures are:
+
+=============== ======== ========= =================== ===================
+release         workload streaming drop VDD / VSS,     drop VDD / VSS,
+                                   workload            streaming
+=============== ======== ========= =================== ===================
+1.4, compact    56.5 mW  72.4 mW   7.75 / 7.96 mV      7.79 / 8.00 mV
+1.5, low power  36.8 mW  62.1 mW   4.04 / 5.58 mV      7.35 / 8.35 mV
+=============== ======== ========= =================== ===================
+
+For 1.5 the chip should plan its grid on the streaming figures, 62.1 mW and
+8.35 mV (1.19%) a copy, which leave the chip 1.81% (12.7 mV) of a rail, and
+not on the workload's 0.80%. Sixteen streaming copies of 1.5 draw 993.5 mW.
+The SRAM clocks of a 1.5 copy also start in two steps: the delay SRAMs at
+the first strobe, about 3 mW a copy on the views' figures, and the tap read
+ports at the first swap, about 9 mW. The strobe is shared, so the sixteen
+copies take each step in the same cycle, about 48 and 145 mW for the column,
+which the chip's decoupling must carry. 1.4's SRAM clocks run from power-up.
 
 Hand-off
 --------
@@ -482,8 +527,9 @@ grade of release 1.2 under ``build/grade/flow``. For release 1.3, ``make
 supply_handoff`` builds the 1.125 GHz layout under ``build/supply/flow``
 after 1.1, and ``make grade_supply_handoff`` the 1.25 GHz layout under
 ``build/grade_supply/flow`` after the grade. ``make compact_handoff`` builds
-the compact layout of release 1.4 under ``build/compact/flow``. ``make``
-builds all six. The
+the compact layout of release 1.4 under ``build/compact/flow``, and ``make
+low_power_handoff`` release 1.5 under ``build/low_power/flow``. ``make``
+builds all seven. The
 views are build files and are never committed. The table names the files of
 1.0, and those of the other layouts have the same names in their own
 folders. The SDC of both 1.25 GHz layouts comes from
@@ -521,7 +567,8 @@ figures         ``handoff_figures``  the tables below, regenerated and     the v
                                      ``doc/handoff_figures_1.3.rst``,
                                      1.3 at 1.25 GHz:
                                      ``doc/handoff_figures_1.3_1g25.rst``,
-                                     1.4: ``doc/handoff_figures_1.4.rst``)
+                                     1.4: ``doc/handoff_figures_1.4.rst``,
+                                     1.5: ``doc/handoff_figures_1.5.rst``)
 =============== ==================== ===================================== ======================================
 
 Timing through the SRAMs, the power and the drop rest on the SRAMs'
@@ -564,3 +611,8 @@ Release 1.4, compact
 ~~~~~~~~~~~~~~~~~~~~
 
 .. include:: handoff_figures_1.4.rst
+
+Release 1.5, low power
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. include:: handoff_figures_1.5.rst
