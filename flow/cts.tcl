@@ -54,8 +54,10 @@ puts "SRAM clock pins taken off the trees: [llength $sram_clocks]"
 # SRAMs' write ports near the west edge. Skew is bounded, since the port registers at both ends
 # of the strip are timed against the mean arrival.
 estimate_parasitics -placement
+set tree_options {}
+if {[info exists cts_leaf_slew]} { lappend tree_options -max_slew $cts_leaf_slew }
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-    -sink_clustering_size 24 -sink_clustering_max_diameter 40 -max_skew 25 -apply_ndr root_only
+    -sink_clustering_size 24 -sink_clustering_max_diameter 40 -max_skew 25 -apply_ndr root_only {*}$tree_options
 repair_clock_nets
 
 # SRAM clock pins back on the register tree
