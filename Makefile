@@ -227,7 +227,7 @@ check_floorplan_final: $(BUILD)/finish.odb
 		| tee $(REPORTS)/check_floorplan_final.rpt; exit $${PIPESTATUS[0]}
 
 # The project's checks must each fail on a known bad input
-check_tests:
+check_tests: $(LOW_POWER_REVISION)/design.json
 	@mkdir -p $(REPORTS)
 	@python3 scripts/check_floorplan.py --floorplan tests/cases/check_floorplan_bad.def \
 		--placed tests/cases/check_floorplan_bad.def --settings tests/cases/check_floorplan_bad_settings.tcl \
@@ -335,7 +335,6 @@ check_tests:
 	@grep -q "3 fields instead of 6" $(REPORTS)/power_breakdown_cut_line.rpt \
 		&& grep -q "the kinds add up to 4.1693 mW" $(REPORTS)/power_breakdown_wrong_total.rpt \
 		&& echo "power breakdown fails on the bad inputs as it should"
-	@$(MAKE) --no-print-directory low_power_sources > /dev/null
 	@rm -rf $(SIM)/gate_open_bad && mkdir -p $(SIM)/gate_open_bad && cp -r $(LOW_POWER_REVISION)/rtl $(SIM)/gate_open_bad/
 	@sed -i "s/\.enable(enable),/.enable(1'b1),/" $(SIM)/gate_open_bad/rtl/delay_ram.sv
 	@if cmp -s $(LOW_POWER_REVISION)/rtl/delay_ram.sv $(SIM)/gate_open_bad/rtl/delay_ram.sv; then \
