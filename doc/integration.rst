@@ -111,11 +111,12 @@ latency in cycles, the ring, the resets and scan are those of 1.1. A chip
 floorplan for 1.4 therefore takes 1.5 unchanged. Two things differ for the
 chip:
 
-- The ``clk`` tree of 1.5 is about 26 ps later at SS (mean insertion 211.2
-  against 184.9 ps) and its ``ring_clk`` tree about 24 ps, so the port timing
-  of its views differs from 1.4's within the same budgets. A chip timed with
-  1.4's views must time again with 1.5's (Figures of the build).
-- Each copy draws 36.8 mW on the workload against 56.5 mW, but the saving
+- The clock trees of 1.5 have 1.4's mean insertion within 1 ps (183.9
+  against 184.9 ps for ``clk`` at SS), but the port timing of its views
+  differs from 1.4's by up to 50 ps within the same budgets (tables Inputs
+  and Outputs of both builds). A chip closed against 1.4's views must check
+  its ports again with 1.5's.
+- Each copy draws 36.7 mW on the workload against 56.5 mW, but the saving
   is smaller while samples stream, and the SRAM clocks of all copies start on
   the same strobe (Power).
 
@@ -480,8 +481,8 @@ sign-off run of 1.1, 1.2, the two layouts of 1.3 and the compact layout of
 1.4. A column of sixteen compact copies draws the power of sixteen 1.3
 copies at 1.125 GHz (56.5 mW a copy, 904.1 mW for sixteen, run
 ``compact_c``) on 15.3% less area. A column of sixteen copies of 1.5 draws
-588.3 mW on the workload (36.8 mW a copy, run ``low_power_a``), of which
-14.9 mW a copy is the SRAMs' estimate and 21.9 mW the standard cells.
+587.3 mW on the workload (36.7 mW a copy, run ``low_power_b``), of which
+14.9 mW a copy is the SRAMs' estimate and 21.8 mW the standard cells.
 
 .. include:: release_figures.rst
 

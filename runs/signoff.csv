@@ -82,19 +82,19 @@ subband_convolver_eco,wire_length_um,224787
 subband_convolver_low_power,bench_cycles,26433
 subband_convolver_low_power,bench_output_samples_per_cycle,1
 subband_convolver_low_power,bench_pipeline_stages,33
-subband_convolver_low_power,cell_area_um2,7568.96
+subband_convolver_low_power,cell_area_um2,7596.97
 subband_convolver_low_power,core_area_um2,15967.8
 subband_convolver_low_power,die_area_um2,17490.1
 subband_convolver_low_power,excepted_endpoints,108
 subband_convolver_low_power,exceptions,9
-subband_convolver_low_power,hold_slack_ns,0.014143
+subband_convolver_low_power,hold_slack_ns,0.015058
 subband_convolver_low_power,max_delays_ns,10.889
 subband_convolver_low_power,period_ns,0.889
-subband_convolver_low_power,power_mw,36.7678
-subband_convolver_low_power,setup_slack_ns,0.023032
+subband_convolver_low_power,power_mw,36.7042
+subband_convolver_low_power,setup_slack_ns,0.027481
 subband_convolver_low_power,synth_cells,41794
 subband_convolver_low_power,timed_endpoints,41802
-subband_convolver_low_power,wire_length_um,224316
+subband_convolver_low_power,wire_length_um,222079
 subband_convolver_supply,bench_cycles,26433
 subband_convolver_supply,bench_output_samples_per_cycle,1
 subband_convolver_supply,bench_pipeline_stages,33
