@@ -367,7 +367,7 @@ and held.
        before the setup and hold repair of the clock tree stage. The run
        record compares the SRAM clock arrival, the read paths and the input
        hold with release 1.4.
-     - ``low_power_a``: run record, SRAM clocks and paths.
+     - ``low_power_b``: run record, SRAM clocks and paths.
    * - DR-32
      - moderate
      - The gates join the tree after it is built, so their load on the feed
@@ -375,7 +375,7 @@ and held.
        would leave the enables and SRAM inputs unrepaired.
      - The gate's clock pin takes the place of the copy's on the same net,
        and the repair of the clock tree stage runs after the connection.
-     - ``low_power_a``: ``make check_clock_tree`` (port registers within
+     - ``low_power_b``: ``make check_clock_tree`` (port registers within
        30 ps of the mean) and the sign-off's clock-gating checks at FF.
    * - DR-33
      - moderate
@@ -384,7 +384,7 @@ and held.
        hold miss at a gate's enable shortens a clock pulse.
      - The claim is withdrawn. The clock-gating hold of each gate is left to
        the repair and to the sign-off's timing at FF.
-     - ``low_power_a``: clock-gating hold of the ten gates at FF (run
+     - ``low_power_b``: clock-gating hold of the ten gates at FF (run
        record).
    * - DR-34
      - minor
@@ -415,7 +415,7 @@ and held.
      - The goal is judged on the workload, as the limits state. The run
        record gives the power and the drop of 1.4 and 1.5 also in the
        streaming window of the workload (19.1 to 22.9 us).
-     - ``low_power_a``: sign-off power and drop in the streaming window
+     - ``low_power_b``: sign-off power and drop in the streaming window
        (run record).
    * - DR-37
      - minor
@@ -441,5 +441,5 @@ and held.
        pulse.
      - The three enable registers are cleared synchronously by their
        domain's synchronized reset, and the plan says so.
-     - The sign-off's crossings check on ``low_power_a``, and the reset
+     - The sign-off's crossings check on ``low_power_b``, and the reset
        sweep on revision 1.5.

@@ -505,12 +505,12 @@ release         workload streaming drop VDD / VSS,     drop VDD / VSS,
                                    workload            streaming
 =============== ======== ========= =================== ===================
 1.4, compact    56.5 mW  72.4 mW   7.75 / 7.96 mV      7.79 / 8.00 mV
-1.5, low power  36.8 mW  62.1 mW   4.04 / 5.58 mV      7.35 / 8.35 mV
+1.5, low power  36.7 mW  62.0 mW   3.42 / 5.50 mV      7.35 / 8.27 mV
 =============== ======== ========= =================== ===================
 
-For 1.5 the chip should plan its grid on the streaming figures, 62.1 mW and
-8.35 mV (1.19%) a copy, which leave the chip 1.81% (12.7 mV) of a rail, and
-not on the workload's 0.80%. Sixteen streaming copies of 1.5 draw 993.5 mW.
+For 1.5 the chip should plan its grid on the streaming figures, 62.0 mW and
+8.27 mV (1.18%) a copy, which leave the chip 1.82% (12.7 mV) of a rail, and
+not on the workload's 0.79%. Sixteen streaming copies of 1.5 draw 992.6 mW.
 The SRAM clocks of a 1.5 copy also start in two steps: the delay SRAMs at
 the first strobe, about 3 mW a copy on the views' figures, and the tap read
 ports at the first swap, about 9 mW. The strobe is shared, so the sixteen

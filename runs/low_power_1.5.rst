@@ -9,8 +9,8 @@ The build is ``build/low_power/flow`` (``make low_power``), the RTL is 1.1's
 with ``eco/low_power.patch`` on top, the stage settings are
 ``flow/settings_low_power.tcl`` on top of ``flow/settings_compact.tcl``, and
 the layout is signed off with ``signoff/subband_convolver_low_power.toml``,
-which includes the locked limits. The copy draws 36.8 mW on the workload
-against 56.5 mW in 1.4 and the goal of 48.0 mW.
+which includes the locked limits. The copy draws 36.7 mW on the workload
+against 56.5 mW in 1.4 and the goal of 48.0 mW (run ``low_power_b``).
 
 Where the power of 1.4 goes
 ---------------------------
@@ -113,82 +113,104 @@ workload's (DR-36), the withdrawn claim on where the enables hang (DR-33),
 and the statements on the SRAM models, on reads at D = 0 and on the
 synchronous clear of the enables (DR-34, DR-38, DR-39).
 
-Run ``low_power_a``
--------------------
+Runs
+----
 
-The flow is the compact one from synthesis on 8 threads. Each SRAM gate's
-clock pin comes off the tree while it is built and is then fed from the input
-of the register leaf buffer nearest the SRAM pin, halfway between them, as an
-ICGx4 (``reports/cts_sram_clocks.rpt``)::
+Both runs are the compact flow from synthesis on 8 threads, and both routed
+without overflow at the end of the global route (tightest gcell 96%) and
+without a router violation. Each SRAM gate's clock pin comes off the tree
+while it is built and is then fed from the input of the register leaf buffer
+nearest the SRAM pin, halfway between them, as an ICGx4
+(``reports/cts_sram_clocks.rpt``)::
 
   u_delay_line.u_bank0.u_macro/clk on clk: gate u_delay_line.u_bank0.u_gate.u_icg (ICGx4_ASAP7_75t_R) fed beside leaf clknet_leaf_16_clk of clkbuf_leaf_16_clk, 3.0 um from u_fft_forward.out_i\[7\]$_DFF_P_
-  u_tap_store.u_word2.u_macro/wclk on ring_clk: gate u_tap_store.u_word2.u_write_gate.u_icg (ICGx4_ASAP7_75t_R) fed beside leaf clknet_leaf_9_ring_clk of clkbuf_leaf_9_ring_clk, 63.7 um from u_ring.tap_write_enable\[1\]$_DFF_P_
 
-Placement ended at +9.4 ps of setup slack on estimated wires (+3.1 ps after
-global placement), the global route ended without overflow (tightest gcell
-at 96%), and detailed routing without violation. The whole sign-off (commit ``d0e430b``,
-with ``--record``) ended in SIGNOFF PASS with 28 passed, and all 15 project
-checks of 1.5 passed. The first sign-off of the same layout, before the
-record row existed, failed on ``record`` alone.
+``low_power_a``: the tree builder's own leaf slew
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The whole sign-off (commit ``d0e430b``, with ``--record``) ended in SIGNOFF
+PASS with 28 passed at 36.8 mW, +23.0 ps of setup at SS and +14.1 ps of hold
+at FF, and all 15 project checks passed. The first sign-off of the same
+layout, before the record row existed, failed on ``record`` alone. But the
+tree builder had aimed the leaves of ``clk`` at 37.5 ps instead of the
+35.7 ps of 1.4 and built 438 leaf buffers instead of 806 (Tools page). The
+mean insertion at SS came out at 211.2 ps against 184.9 ps in 1.4, and
+``ring_clk`` 24 ps later too. The port timing of the views then moved by up
+to 45 ps against 1.4's, within the budgets. A chip floorplanned for 1.4
+would also be timed against 1.4's views, so we gave the tree 1.4's leaf slew
+(``cts_leaf_slew`` in ``flow/settings_low_power.tcl``).
+
+``low_power_b``: the leaf slew of 1.4, the release layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With ``-max_slew 35.7`` the tree has 433 leaf buffers and a mean insertion
+of 183.9 ps at SS, 1 ps from 1.4's, with 15.7 ps of skew. Placement ended
+at +9.4 ps on estimated wires and the flow at +22.0 ps after routing (13.0
+in ``low_power_a``). The whole sign-off (commit ``e658b4f``, with
+``--record``) ended in SIGNOFF PASS with 28 passed, and all 15 project checks
+of 1.5 passed::
+
+  figures: ... cell_area_um2=7597 wire_length_um=2.2208e+05 power_mw=36.704 period_ns=0.889 setup_slack_ns=0.027481 hold_slack_ns=0.015058 ...
+  SIGNOFF PASS subband_convolver_low_power: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 ================================ ============== ============== ===========================
 figure                           1.4            1.5            limit or goal
 ================================ ============== ============== ===========================
-power on the workload            56.5 mW        36.8 mW        at most 48.0 mW
+power on the workload            56.5 mW        36.7 mW        at most 48.0 mW
 of which SRAMs (estimate)        34.5 mW        14.9 mW
-of which standard cells          22.0 mW        21.9 mW
-setup at SS                      +25.6 ps       +23.0 ps       at least +10 ps
-hold at FF                       +16.2 ps       +14.1 ps       >= 0
-scan input hold at FF            26.9 ps        15.6 ps        at least 10 ps
-drop, VDD / VSS (workload)       1.11% / 1.14%  0.58% / 0.80%  at most 1.5%
+of which standard cells          22.0 mW        21.8 mW
+setup at SS                      +25.6 ps       +27.5 ps       at least +10 ps
+hold at FF                       +16.2 ps       +15.1 ps       >= 0
+scan input hold at FF            26.9 ps        19.1 ps        at least 10 ps
+drop, VDD / VSS (workload)       1.11% / 1.14%  0.49% / 0.79%  at most 1.5%
 die                              17,490 um2     17,490 um2     at most 17,520 um2
-utilization, start / end         64.90 / 69.65% 64.97 / 69.39% 65 +- 0.5%, below 75%
-cells after routing              49,402         48,788
-clk insertion at SS, mean        184.9 ps       211.2 ps
-clk skew at SS                   22.1 ps        18.8 ps
-port registers from the mean     4.1 ps         7.7 ps         30 ps
+utilization, start / end         64.90 / 69.65% 64.97 / 69.57% 65 +- 0.5%, below 75%
+cells after routing              49,402         48,879
+clk insertion at SS, mean        184.9 ps       183.9 ps
+clk skew at SS                   22.1 ps        15.7 ps
+port registers from the mean     4.1 ps         2.8 ps         30 ps
 ================================ ============== ============== ===========================
 
-The power comes down by 19.7 mW, all but 0.1 mW of it at the SRAM clock
+The power comes down by 19.8 mW, all but 0.1 mW of it at the SRAM clock
 pins (``make low_power_target TARGET=power_breakdown``):
 
 ================================= ====== ====== =======
 kind, mW                          1.4    1.5    change
 ================================= ====== ====== =======
 SRAM clock pins (estimate)        21.988  2.331 -19.657
-SRAM data pins and SRAM leakage    0.949  0.941  -0.008
+SRAM data pins and SRAM leakage    0.949  0.940  -0.009
 fixed SRAM figure of the limits   11.600 11.600   0
-register clock pins               10.642 10.668  +0.026
+register clock pins               10.642 10.670  +0.028
 register data                      2.006  2.028  +0.022
 clock gates                        0.011  0.026  +0.015
-clock tree buffers and inverters   4.987  4.873  -0.114
-data logic                         4.302  4.279  -0.023
+clock tree buffers and inverters   4.987  4.820  -0.167
+data logic                         4.302  4.268  -0.034
 standard cell leakage              0.021  0.021   0
-total                             56.505 36.768 -19.737
+total                             56.505 36.704 -19.801
 ================================= ====== ====== =======
 
 ======================= ====== ====== =======
 unit, mW                1.4    1.5    change
 ======================= ====== ====== =======
-delay line              21.016  9.438 -11.578
-tap store               13.896  5.827  -8.069
-FIR                      6.225  6.278  +0.053
-clock tree               4.988  4.874  -0.114
-synthesis filter         2.918  2.935  +0.017
-analysis filter          2.383  2.393  +0.010
-inverse FFT              2.093  2.092  -0.001
+delay line              21.016  9.439 -11.577
+tap store               13.896  5.826  -8.070
+FIR                      6.225  6.269  +0.044
+clock tree               4.988  4.822  -0.166
+synthesis filter         2.918  2.928  +0.010
+analysis filter          2.383  2.390  +0.007
+inverse FFT              2.093  2.087  -0.006
 forward FFT              2.021  2.013  -0.008
-flow buffers             0.590  0.532  -0.058
-sequencer and the rest   0.375  0.386  +0.011
+flow buffers             0.590  0.548  -0.042
+sequencer and the rest   0.375  0.383  +0.008
 ======================= ====== ====== =======
 
 The saving at the SRAMs, 19.7 mW, rests on their typical-only views, which
 charge a clock edge the same with or without an access, and is an estimate.
-The standard cells save 0.07 mW: the clock tree of 1.5 came out with fewer
-leaf buffers (Clock tree below), the ten gates add 0.015 mW on their clock
-inputs, and the rest moves by a few hundredths with the new layout. The
-delay SRAMs now see 1,160 edges each on the workload instead of 26,432, and
-the tap read ports 5,090 (``make sram_gates``, run ``workload``).
+The standard cells save 0.13 mW, mostly in the clock tree, whose 433 leaves
+drive more registers each than 1.4's 806. The ten gates add 0.015 mW on their
+clock inputs. The delay SRAMs now see 1,160 edges each on the workload
+instead of 26,432, and the tap read ports 5,090 (``make sram_gates``, run
+``workload``).
 
 Streaming window
 ~~~~~~~~~~~~~~~~
@@ -202,16 +224,17 @@ which run the sign-off's power and drop checks on that window):
 layout                workload  streaming drop, workload   drop, streaming
 ===================== ========= ========= ================ ================
 1.4                   56.5 mW   72.4 mW   7.75 / 7.96 mV   7.79 / 8.00 mV
-1.5                   36.8 mW   62.1 mW   4.04 / 5.58 mV   7.35 / 8.35 mV
+1.5, ``low_power_a``  36.8 mW   62.1 mW   4.04 / 5.58 mV   7.35 / 8.35 mV
+1.5, ``low_power_b``  36.7 mW   62.0 mW   3.42 / 5.50 mV   7.35 / 8.27 mV
 ===================== ========= ========= ================ ================
 
 While samples stream, the tap read ports run in every cycle and the datapath
-toggles, so the copy draws 62.1 mW, 14% less than 1.4's 72.4 mW and above the
-48.0 mW that the goal sets for the workload. The drop is given as VDD / VSS.
-On the workload the drop of 1.5 falls to 0.80%, but while streaming it is
-1.19% on VSS, a little above 1.4's 1.14%, because the cells near the
-SRAMs draw more current there. A chip should plan the drop on the streaming
-figure (integration notes, Power).
+toggles, so the copy draws 62.0 mW, 14% less than 1.4's 72.4 mW and above
+the 48.0 mW that the goal sets for the workload. The drop is given as VDD /
+VSS. On the workload the drop of 1.5 falls to 0.79%, but while streaming it
+is 1.18% on VSS, because the datapath's cells then draw their full
+current. A chip should plan the drop on the streaming figure (integration
+notes, Power).
 
 SRAM clocks and paths
 ~~~~~~~~~~~~~~~~~~~~~
@@ -219,30 +242,30 @@ SRAM clocks and paths
 Own timing runs on the sign-off's databases and parasitics, one corner a
 session, reproduce the sign-off's worst slacks at SS and FF in both
 releases. The gate in front of an SRAM pin is slower than the buffer copy
-that it replaced (74 to 77 ps at SS against 63 to 65 ps for the BUFx4 copy,
-and the write gates 28 ps slower than 1.4's BUFx8 copies), and the clock tree
-of 1.5 is later as a whole, so the SRAM clocks arrive later against the
-registers, as DR-31 expected:
+that it replaced (71 to 73 ps at SS against 63 to 65 ps for the BUFx4 copy,
+and the write gates 27 to 31 ps slower than 1.4's BUFx8 copies), so the
+SRAM clocks arrive later against the registers, as DR-31 expected
+(``low_power_b``, midway between early and late):
 
 ============================= ================ ================
 SS, against the register mean 1.4              1.5
 ============================= ================ ================
-delay SRAM ``clk``            +26.3 to +29.2   +41.7 to +49.2
-tap SRAM ``rclk``             +27.5 to +29.4   +40.6 to +47.7
-tap SRAM ``wclk``             +23.6 to +32.1   +57.2 to +70.3
+delay SRAM ``clk``            +26.3 to +29.2   +41.3 to +45.9
+tap SRAM ``rclk``             +27.5 to +29.4   +42.7 to +43.0
+tap SRAM ``wclk``             +23.6 to +32.1   +55.4 to +69.6
 ============================= ================ ================
 
 The later SRAM clock costs the read paths at SS a little and the SRAM inputs
-at FF more. The worst path out of a delay SRAM goes into a window register
-at +367.5 ps (1.4: +375.8 ps), and the worst out of a tap SRAM into a FIR tap
-register at +444.9 ps. At FF the worst hold of the whole block, +14.1 ps, is
-now at a delay SRAM data input (``u_bank2.u_macro/wd_in[51]``), where 1.4's
-SRAM inputs ended at +18.1 ps and its worst hold was +16.2 ps at a window
-register. The repair put 533 hold buffers on the SRAM input nets against 381
-in 1.4. The clock-gating checks of the ten gates pass with +440.0 ps of setup
-at SS at least and +90.5 ps of hold at FF at least, ``active_valid`` feeding
-three of them (DR-33). The port registers stay within 7.7 ps of the mean at
-SS (``make check_clock_tree``).
+at FF a few picoseconds. The worst path out of a delay SRAM goes into a
+window register at +364.1 ps (1.4: +375.8 ps), and the worst out of a tap
+SRAM into a FIR tap register at +443.8 ps (1.4: +465.1 ps). At FF the worst
+SRAM input is a delay SRAM data input at +15.1 ps (``u_bank2``), the block's
+worst hold, where 1.4's SRAM inputs ended at +18.1 ps. The repair put 492
+hold buffers on the SRAM input nets against 381 in 1.4, and 4,489 in the
+whole layout against 4,859. The clock-gating checks of the ten gates pass
+with +448.7 ps of setup at SS at least and +87.0 ps of hold at FF at least,
+``active_valid`` feeding three of them (DR-33). The port registers stay
+within 2.8 ps of the mean at SS (``make check_clock_tree``).
 
 Worst path of each unit
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -253,34 +276,27 @@ record of 1.4 did not give these.
 ============ ====== ====== ===================================================
 unit         1.4    1.5    worst path of 1.5
 ============ ====== ====== ===================================================
-FIR            25.6   23.0 ``real_tap_i[1][1]`` to ``ac[1][22]``, 19 cells
-synthesis      35.6   27.6 ``high_q[2][12]`` to ``sum_q[22]``
-analysis       26.9   30.6 ``coefficient[2][9]`` to ``high_i[2][16]``
-forward FFT    27.6   38.6 ``twiddle_i[8]`` to ``product_ii_high[18]``
-inverse FFT    36.1   42.7 ``twiddle_q[1]`` to ``product_qq_low[21]``
-delay line     87.3   87.6 ``age[0]`` to ``bank_enable[0]``
-sample input  124.6  132.2 ``in_valid`` to ``x_i[10]``
-page control  173.1  184.3 ``frame_strobe`` to ``strobe``
-sequencer     240.2  213.1 core reset synchronizer to ``index[0][3]``
-output        314.6  220.4 core reset synchronizer to ``out_q[6]``
-tap store     363.6  319.7 core reset synchronizer to a copy of ``read_valid``
-ring         5085.9 4961.0 ``ring_in_data[12]`` to ``ring_out_data[11]``
+FIR            25.6   27.5 ``imag_tap_q[1][1]`` to ``ad[1][17]``, 22 cells
+synthesis      35.6   32.9 ``coefficient[2][7]`` to ``high_q[2][19]``
+analysis       26.9   34.0 ``line_i[32][0]`` to ``low_i[2][15]``
+inverse FFT    36.1   34.2 ``twiddle_i[8]`` to ``product_ii_high[18]``
+forward FFT    27.6   36.6 ``twiddle_i[8]`` to ``product_ii_high[18]``
+delay line     87.3   78.7 ``age[0]`` to ``bank_enable[3]``
+sample input  124.6  108.9 ``in_valid`` to ``x_i[4]``
+page control  173.1  129.4 ``frame_strobe`` to ``strobe``
+sequencer     240.2  254.1 ``phase[0]`` to the swap gate's enable
+output        314.6  269.9 core reset synchronizer to ``out_i[8]``
+tap store     363.6  363.4 core reset synchronizer to a copy of ``read_valid``
+ring         5085.9 4968.0 ``ring_in_data[12]`` to ``ring_out_data[11]``
 ============ ====== ====== ===================================================
 
 The worst path of 1.4 was ``u_fir.real_tap_i[3][1]`` to ``u_fir.ac[3][19]``
 (18 cells), and the analysis filter's ``high_q[0][3]`` to ``sum_q[17]``
-followed at 26.9 ps. The multipliers of the
-FIR, the filters and the FFTs limit both layouts. The delay line and the
-SRAMs have 60 ps and more.
+followed at 26.9 ps. The multipliers of the FIR, the filters and the FFTs
+limit both layouts. The delay line and the SRAMs have 78 ps and more.
 
 Clock tree
 ~~~~~~~~~~
-
-The tree builder aimed the leaves of 1.5 at a slightly slower slew than in
-1.4 and built 438 leaf buffers for ``clk`` instead of 806 (Tools page). The
-mean insertion at SS is 26 ps longer (211.2 against 184.9 ps) and the skew
-3 ps smaller (18.8 against 22.1 ps). A chip timed against 1.4's views must
-take 1.5's (integration notes).
 
 1.4's larger skew at SS, 22.1 ps against 16.9 ps in 1.3, comes from the 30
 registers behind five small clock gates of the page control (answer, delay
@@ -290,13 +306,14 @@ at 194.9 to 201.3 ps, 10 to 16 ps after the mean. In 1.3 the same gates hang
 on level-3 buffers, their registers sit five levels deep like all others, and
 they arrive within -4.8 and +2.4 ps of the mean. Without those 30 registers
 1.4's tree spans 11.1 ps, less than 1.3's 16.8 ps. The late registers lie
-17 to 62 um from the clock pin, so distance is not the cause.
+17 to 62 um from the clock pin, so distance is not the cause. The tree of
+``low_power_b`` has 15.7 ps of skew.
 
 Checks of 1.5
 -------------
 
 ``make low_power_target TARGET=project_checks`` on the build of
-``low_power_a``::
+``low_power_b``::
 
   PASS  check_utilization, check_floorplan_final, check_clock_tree, check_fanout,
         scan_shift, reset_x_check, latency_netlist, handoff_figures,
@@ -307,7 +324,7 @@ Checks of 1.5
 - ``pins_match`` compares the abstract with 1.4's: outline, pin order, pin
   shapes and the M7 straps of both nets are equal. ``make power_sources``
   found the feed points equal to ``signoff/subband_convolver_compact.power.toml``.
-- ``setup_margin`` reads the sign-off's slack at SS: +23.0 ps with 27 ps of
+- ``setup_margin`` reads the sign-off's slack at SS: +27.5 ps with 27 ps of
   uncertainty, at least 10 ps asked. It fails on a bad input with 6.2 ps.
 - ``sram_gates`` runs the nine bench runs with ``tests/sram_gate_check.sv``
   bound into the SRAM wrappers. Every gated edge came with its enable, and
@@ -316,14 +333,16 @@ Checks of 1.5
 - ``latency_netlist`` finds P = 33 on the routed netlist, the bench
   ``workload`` run 33 on the RTL.
 - ``equivalence_final`` proves the routed netlist equal to revision 1.5's
-  RTL, with the copies of the FFTs' twiddle registers in a job of their own
-  as in 1.4. ``reset_sweep`` ran 70,400 cases on revision 1.5.
-- SLVT share 0%, flop fanout 32, scan input hold 15.6 ps at FF.
+  RTL (82,051 points in three jobs), with the copies of the FFTs' twiddle
+  registers in a job of their own as in 1.4. ``reset_sweep`` ran 70,400
+  cases on revision 1.5.
+- SLVT share 0%, flop fanout 32, scan input hold 19.1 ps at FF.
 
 The sign-off's mutants (``mutants``) passed with the one known survivor, the
 FIR's shadow write stuck at 1. The mutant draw set aside 15 mutants as
-changing only an SRAM's idle pins, unused reads or scan mode, which includes
-mutants of the new gates' enables. ``make sram_gates`` catches a gate held
+changing only an SRAM's idle pins, unused reads or scan mode, among them a
+delay SRAM gate's enable stuck at 1 (``low_power_a``), and caught a gated
+clock stuck at 0. ``make sram_gates`` catches a gate held
 open, but the sign-off's bench does not, and it stays locked for this job.
 
 Releases 1.0 to 1.4
@@ -341,10 +360,11 @@ Open
 
 - The saving lies in the SRAM views' charge for a disabled clock edge, so it
   is an estimate, and a real macro may save less or more.
-- While samples stream the copy draws 62.1 mW, above the 48.0 mW goal, which
-  the limits set for the workload.
+- While samples stream the copy draws 62.0 mW, above the 48.0 mW goal,
+  which the limits set for the workload.
 - No test sees an SRAM gate held open on the routed netlist, since the check
   binds into the wrappers, and the sign-off's bench does not see it at all.
   The stuck-at faults of the gates' enables cannot be seen through the SRAMs.
-- The gates make the SRAM clocks 13 to 20 ps later against the registers,
-  which costs 2 ps of hold at FF and 152 hold buffers against 1.4.
+- The gates make the SRAM clocks 13 to 20 ps later against the registers at
+  SS (32 to 38 ps on the write ports), which costs 3 ps of hold at the SRAM
+  inputs at FF and 111 more hold buffers on them than in 1.4.

@@ -71,8 +71,9 @@ def read_instances(path):
                 internal, switching, leakage, total = (float(value) for value in fields[2:])
             except ValueError:
                 raise BreakdownError(f"{path}:{number}: a power figure is not a number") from None
-            if not all(math.isfinite(value) and value >= 0 for value in (internal, switching, leakage, total)):
-                raise BreakdownError(f"{path}:{number}: a power figure is negative or not finite")
+            # Liberty's internal power may be slightly negative on a cell that hardly switches
+            if not all(math.isfinite(value) for value in (internal, switching, leakage, total)):
+                raise BreakdownError(f"{path}:{number}: a power figure is not finite")
             if not math.isclose(internal + switching + leakage, total, rel_tol=1e-6, abs_tol=1e-15):
                 raise BreakdownError(f"{path}:{number}: internal, switching and leakage do not add up to the total")
             if not name or not cell or name in seen:
