@@ -270,25 +270,25 @@ within 2.8 ps of the mean at SS (``make check_clock_tree``).
 Worst path of each unit
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Setup at SS on the sign-off's database and parasitics, in ps. The compact
-record of 1.4 did not give these.
+Setup at SS on the sign-off's database and parasitics, in ps, for 1.4 and
+both runs of 1.5. The compact record of 1.4 did not give these.
 
-============ ====== ====== ===================================================
-unit         1.4    1.5    worst path of 1.5
-============ ====== ====== ===================================================
-FIR            25.6   27.5 ``imag_tap_q[1][1]`` to ``ad[1][17]``, 22 cells
-synthesis      35.6   32.9 ``coefficient[2][7]`` to ``high_q[2][19]``
-analysis       26.9   34.0 ``line_i[32][0]`` to ``low_i[2][15]``
-inverse FFT    36.1   34.2 ``twiddle_i[8]`` to ``product_ii_high[18]``
-forward FFT    27.6   36.6 ``twiddle_i[8]`` to ``product_ii_high[18]``
-delay line     87.3   78.7 ``age[0]`` to ``bank_enable[3]``
-sample input  124.6  108.9 ``in_valid`` to ``x_i[4]``
-page control  173.1  129.4 ``frame_strobe`` to ``strobe``
-sequencer     240.2  254.1 ``phase[0]`` to the swap gate's enable
-output        314.6  269.9 core reset synchronizer to ``out_i[8]``
-tap store     363.6  363.4 core reset synchronizer to a copy of ``read_valid``
-ring         5085.9 4968.0 ``ring_in_data[12]`` to ``ring_out_data[11]``
-============ ====== ====== ===================================================
+============ ====== ======= ======= ===================================================
+unit         1.4    1.5 (a) 1.5 (b) worst path of 1.5 (b)
+============ ====== ======= ======= ===================================================
+FIR            25.6    23.0    27.5 ``imag_tap_q[1][1]`` to ``ad[1][17]``, 22 cells
+synthesis      35.6    27.6    32.9 ``coefficient[2][7]`` to ``high_q[2][19]``
+analysis       26.9    30.6    34.0 ``line_i[32][0]`` to ``low_i[2][15]``
+inverse FFT    36.1    42.7    34.2 ``twiddle_i[8]`` to ``product_ii_high[18]``
+forward FFT    27.6    38.6    36.6 ``twiddle_i[8]`` to ``product_ii_high[18]``
+delay line     87.3    87.6    78.7 ``age[0]`` to ``bank_enable[3]``
+sample input  124.6   132.2   108.9 ``in_valid`` to ``x_i[4]``
+page control  173.1   184.3   129.4 ``frame_strobe`` to ``strobe``
+sequencer     240.2   213.1   254.1 ``phase[0]`` to the swap gate's enable
+output        314.6   220.4   269.9 core reset synchronizer to ``out_i[8]``
+tap store     363.6   319.7   363.4 core reset synchronizer to a copy of ``read_valid``
+ring         5085.9  4961.0  4968.0 ``ring_in_data[12]`` to ``ring_out_data[11]``
+============ ====== ======= ======= ===================================================
 
 The worst path of 1.4 was ``u_fir.real_tap_i[3][1]`` to ``u_fir.ac[3][19]``
 (18 cells), and the analysis filter's ``high_q[0][3]`` to ``sum_q[17]``
