@@ -352,8 +352,9 @@ The flow change touches ``flow/setup.tcl`` (a list of settings files) and
 ``flow/cts.tcl`` (a gate in front of an SRAM pin comes off the tree in the
 pin's place). Neither changes a layout without such gates. The compact layout
 of 1.4 built again after the change gave the same ``finish.def``
-(``d96fd169aa2d15dc``), and the release run (run record Release 1.5) compares
-every layout's ``finish.def`` with its recorded hash.
+(``d96fd169aa2d15dc``). In the release run (run record Release 1.5) every
+layout of 1.0 to 1.4 was the same file as its recorded one, and 1.5's
+``finish.def`` (``5670e462a83f45f6``) was that of ``low_power_b``.
 
 Open
 ----
