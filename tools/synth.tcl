@@ -13,7 +13,7 @@ set sdc_file [expr {[info exists ::env(SYNTH_SDC)] ? $::env(SYNTH_SDC) : "constr
 foreach vt $vt_flavors {
     read_liberty [lsort [glob $libs/asap7sc7p5t_*_${vt}_SS_nldm_2*.lib*]]
 }
-read_liberty [list $libs/fakeram_256x64.lib $libs/fakeregfile_64x64.lib]
+foreach macro $::env(MACRO_MASTERS) { read_liberty $libs/$macro.lib }
 
 # Flops must map to DFFHQNx*, which have a scan twin (SDFH*) for the swap after floorplan.
 # Barred also: the platform's small drives, latches and the scan cells themselves.
