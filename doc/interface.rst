@@ -6,7 +6,8 @@ buses, the frame strobe, the register ring and the scan ports, with every
 packet, register and status bit. The arithmetic and the cycle timing inside
 the block are in the specification. Both documents describe revision 1.1.
 Where revision 1.0 behaves differently around a core reset, they say what it
-does.
+does. The last section gives what revision 2.0, with eight tap pages,
+changes.
 
 Ports
 -----
@@ -331,3 +332,164 @@ may be of any length, and ``clk`` may stop around it. In revision 1.0 the ring p
 during a core reset, and a core reset must last at least three ``ring_clk``
 cycles and be followed by a query (design review, DR-17). The effects of each
 reset alone are given in the specification (Resets alone).
+
+Revision 2.0: eight pages
+-------------------------
+
+Revision 2.0 holds eight tap pages instead of four, so firmware can keep up
+to six future channel states loaded while one page is active and one is
+pending. Everything above holds for it with the changes of this section.
+The ports, the ring framing, forwarding and timing, the swap handshake and
+both resets are those of revision 1.1 (and of 1.5, whose SRAM clock gates
+firmware does not see). Every new field lies in bits or at addresses that
+revision 1.1 ignores or reads as zero, so firmware written for 1.1 that uses
+pages 0 to 3 and writes zero to every bit that 1.1 ignores runs unchanged.
+
+Packets
+~~~~~~~
+
+The third page bit goes into header bits that revision 1.1 ignores:
+
+============= ====== ======= ===================================================
+packet        opcode words   argument and data
+============= ====== ======= ===================================================
+write         0      2       argument = register address; word 1 = data
+read          1      2       argument = register address; word 1 = any, replaced
+write tap     2      3       argument = {page[1:0], band[3:0], 0, page[2]};
+                             word 1 bits 15:13 = tap index, bits 9:0 = I;
+                             word 2 bits 9:0 = Q
+swap          3      1       argument bit 7 = query flag, bits 2:0 = page
+============= ====== ======= ===================================================
+
+A tap write to page ``p`` and band ``b`` therefore has the argument
+``((p & 3) << 6) | (b << 2) | (p >> 2)``. Page 5, band 15 is 0x7D and page 7,
+band 15 is 0xFD. A swap to page 6 has the argument 0x06. Bits not listed are
+still ignored: bit 1 of a tap write's argument, bits 6:3 of a swap's, and in
+a query the page bits.
+
+Registers
+~~~~~~~~~
+
+======== =========== ===== ==================================================
+address  register    type  contents
+======== =========== ===== ==================================================
+0x00     STATUS      RO    as in revision 1.1, with the low bits of the pages
+0x01     CLEAR       W     as in revision 1.1
+0x02     CONFIG      RO    bits 2:0 = ``OWN_TAPS``, bits 7:4 = number of
+                           pages (8)
+0x03     PAGES       RO    the page view, see below
+0x04+p   DELAY p     RW    bits 6:0 = bulk delay D of page p, bit 15 = valid,
+                           for p = 0 to 7 (0x04 to 0x0B)
+======== =========== ===== ==================================================
+
+Addresses from 0x0C up read as zero and ignore writes without a refusal, as
+every address without a register did in revision 1.1. Writes to STATUS,
+CONFIG and PAGES are ignored. Revision 1.1 reads zero in CONFIG bits 7:4 and
+at 0x03, so firmware takes a page count of zero as four pages.
+
+STATUS keeps the layout of revision 1.1. Its page fields hold the low bits:
+bits 1:0 are ``active_page[1:0]``, bits 6:5 are ``pending_page[1:0]`` and bits
+11:8 are the locks of pages 0 to 3. While page 5 is active, for example,
+STATUS shows active page 1 and page 1 unlocked.
+
+PAGES holds the whole page view in one word:
+
+===== ================= ========== ========== ===========================================
+bits  name              after ring after core meaning
+                        reset      reset
+===== ================= ========== ========== ===========================================
+2:0   active_page       0          0          active page, from the last answer
+3     active_valid      0          0          a page is active, from the last answer
+4     request           1          1          a swap or query was accepted and is not yet
+                                              answered (STATUS bit 4)
+7:5   pending_page      0          0          page of the outstanding or last swap
+15:8  locked            0xFF       0xFF       page p locked (bit 8 + p)
+===== ================= ========== ========== ===========================================
+
+All eight pages are locked exactly while STATUS shows ``recovering``. At
+other times at most two pages are locked, the active one and the pending one
+of an outstanding swap. The "after" columns have the meaning of STATUS's,
+and ``pending_page`` can change one edge later after a core reset in the same
+way.
+
+Reading a consistent view
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The data word of a read reply is the register's value at one ``ring_clk``
+edge, the one at which the word passes the slice. An answer from the core
+changes ``active_page``, ``active_valid``, ``request``, ``recovering`` and
+``locked`` at one edge, so each register is consistent in itself. Two reads
+are two packets, and an answer can arrive between them. A STATUS read before
+the answer and a PAGES read after it then disagree, and the later one is the
+newer view. Firmware for revision 2.0 therefore takes every page field from
+PAGES alone and only the sticky bits, ``armed`` and ``recovering`` from
+STATUS. Where it needs both in one view, for example ``armed`` together with
+the pending page, it reads PAGES, STATUS and PAGES again, and repeats while
+the two PAGES words differ. ``armed`` comes from its own synchronizer and is
+not tied to an answer.
+
+Swap sequence
+~~~~~~~~~~~~~
+
+Firmware swaps all sixteen slices from page ``a`` to page ``n`` (any two
+pages from 0 to 7) like this:
+
+1. Write the taps of page ``n`` and its delay to DELAY ``n`` on every slice.
+2. Send a swap packet for page ``n``.
+3. Read STATUS from every slice until all show ``armed``.
+4. Have the timing block issue one frame strobe on the grid.
+5. Read PAGES until every slice shows ``active_page`` = ``n`` and
+   ``request`` low. Page ``a`` is then free.
+
+Firmware for revision 1.1 does step 5 with STATUS, which gives the same
+answer for pages 0 to 3.
+
+Outcomes where requests meet
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The table of revision 1.1 holds for all eight pages: a write to a locked page
+is refused, and all eight pages are locked while recovering. These cases are
+new or change:
+
+==================================================== ==============================================================
+case                                                 outcome
+==================================================== ==============================================================
+tap or delay write to page 4 to 7 while it is active refused, sticky refused bit, nothing written
+or pending
+tap or delay write to page 4 to 7 while recovering   refused (all eight pages are locked)
+tap write to page ``p`` and to page ``p`` + 4        two words; the SRAM address holds all three page bits
+swap naming the active page (for example 5 to 5)     refused, sticky refused bit
+swap to page 4 to 7 whose delay is not valid         refused, sticky refused bit
+swap from any page to any other                      taken, for example 7 to 0, 3 to 4 and 4 to 3
+swap or tap write with an ignored bit set to one     that bit is ignored; a tap write's argument bit 0 is page[2]
+                                                     and a swap's bit 2 is page[2], which firmware for revision
+                                                     1.1 must send as zero
+write to DELAY 7 (0x0B)                              written unless page 7 is locked
+read or write at 0x0C and above                      reads zero, write ignored, no refusal
+write to STATUS, CONFIG or PAGES                     ignored, no refusal
+STATUS or PAGES read at the edge of an answer        the value before or after the answer, each word whole
+tap SRAM write and read on one address               cannot happen: writes go to unlocked pages, reads to the active
+                                                     one
+==================================================== ==============================================================
+
+Resets
+~~~~~~
+
+The resets act as in revision 1.1 (Resets, and the specification's Resets
+alone), with "all four pages" read as all eight:
+
+============================== ========================================= =========================================
+item                           ring reset                                core reset
+============================== ========================================= =========================================
+DELAY 0 to 7                   value 0, valid bit clear                  kept
+taps in the SRAMs              kept                                      kept
+locks (PAGES bits 15:8)        0xFF from the first edge after the reset  0xFF from E1 until the answer to the own
+                               until the answer to the own query         query
+active page (core)             kept, taps still read                     dropped, taps read as zero
+active page (ring side view)   0, not valid, until the answer            0, not valid, from E3 until the answer
+pending page                   0 with the own query                      0 with the own query, at E3 or E4
+armed swap                     cancelled if not yet committed            dropped
+committed swap                 completes; the answer to the own query    dropped with the active page
+                               shows the new page
+answer to the own query        the core's active page, any of 0 to 7     no active page, core reset bit
+============================== ========================================= =========================================

@@ -13,7 +13,9 @@ out the same on every copy.
 This document fixes the arithmetic, the cycle timing of every unit, the page
 swap and the resets. It describes revision 1.1, which changes what a core
 reset does to the page swap handshake. Where revision 1.0 behaves
-differently, a note says what it does. The ports, ring packets and registers
+differently, a note says what it does. Revision 2.0 holds eight tap pages
+instead of four. Where a page is named below, a note says what it changes,
+and the last section (Eight-page revision) gives the rest. The ports, ring packets and registers
 are given in the interface specification. The reference model
 (``model/subband_model.py``) implements the arithmetic and the swap rules of
 this document bit for bit.
@@ -375,7 +377,8 @@ Pages and swaps
 ---------------
 
 Four pages of taps (16 bands each) are held in the tap SRAMs, and a bulk
-delay D for each page is held in a ring register with a valid bit. A page is
+delay D for each page is held in a ring register with a valid bit. Revision
+2.0 holds eight pages, numbered 0 to 7, in the same way. A page is
 applied as a whole: its taps and its D switch together. The ring side writes
 taps and delays only to free pages. Firmware loads a free page over the
 ring and then swaps to it.
@@ -407,7 +410,9 @@ side (``ring_clk``) and the core (``clk``):
    while ``acknowledge`` is high and is never reset. The ring side takes the
    answer, drops ``request``, and the core drops ``acknowledge``. In stream
    cycles ``armed`` falls at ``16N + 31``, the answer is loaded in the same
-   cycle and ``acknowledge`` rises at ``16N + 32``.
+   cycle and ``acknowledge`` rises at ``16N + 32``. In revision 2.0 the
+   answer carries the three bits of the active page, and the next page
+   crosses with three bits.
 
 ``armed`` stays high from arming until the swap takes effect or is cancelled.
 A strobe that finds the core not armed changes nothing.
@@ -460,12 +465,16 @@ from the first ``ring_clk`` edge after ``rst_n`` falls and clears the view of
 the active page (Resets alone). In revision 1.0 a core reset leaves the ring
 side's view as it was, and therefore conservative, until the next answer.
 
+In revision 2.0 the lock covers all eight pages. At most two are locked
+outside recovery, and all eight while recovering, so that firmware can load
+up to six pages while one is active and another pending.
+
 A tap or delay write to a locked page is refused, with the sticky refused
 bit. A swap packet is refused (sticky refused bit, nothing changes) when a
 request is already high, while all four pages are locked after a reset (in
 revision 1.0 after a ring reset only), when it names the active page, or when
-the named page's delay is not valid. A ring reset clears all four delay valid bits, and a
-delay write sets the page's bit. So a slice that was reset alone cannot swap
+the named page's delay is not valid. A ring reset clears all four delay valid bits (all
+eight in revision 2.0), and a delay write sets the page's bit. So a slice that was reset alone cannot swap
 to a page whose delay it has lost, and the firmware sees that ``armed`` stays
 low on that slice.
 
@@ -473,7 +482,10 @@ Tap store
 ~~~~~~~~~
 
 Three ``fakeregfile_64x64`` macros hold the taps, one 64-bit word each for
-every page and band at address ``{page, band}``. Each tap is 20 bits, I in bits
+every page and band at address ``{page, band}``. In revision 2.0 they are
+three ``fakeregfile_128x64`` macros, the same register file with one more
+address bit, and the address is ``{page[2:0], band[3:0]}``. The word
+layout, the write masks and the clock gates stay as below. Each tap is 20 bits, I in bits
 9:0 and Q in bits 19:10 of its field.
 
 ====== ===================== ===================== =====================
@@ -525,7 +537,7 @@ Core reset alone (``rst_n``):
   throughout. With ``E1`` the first ``ring_clk`` edge after ``rst_n`` falls
   and ``R1`` the first after it rises, the events come in this order:
 
-  1. From ``E1`` on, all four pages are locked, and swap packets, tap writes
+  1. From ``E1`` on, all four pages (eight in revision 2.0) are locked, and swap packets, tap writes
      and delay writes are refused with the sticky refused bit. At ``E1`` and
      ``E2`` the handshake still runs, so the ring side can raise a request
      for a swap accepted before ``E1`` and take an answer that the core gave
@@ -571,7 +583,7 @@ Core reset alone (``rst_n``):
   report. A tap can also be written at the page, band and field of the
   previous tap write, in the SRAM word of its own index. A release within the
   setup time of ``R1`` can delay step 3 by one edge. From ``E3`` until the
-  answer, STATUS shows ``recovering``, ``request``, all four pages locked,
+  answer, STATUS shows ``recovering``, ``request``, all four pages locked (PAGES all eight in revision 2.0),
   ``active_valid`` low and bit 15 set (interface specification, Registers).
   The reset may be of any length, and ``clk`` may stop around it.
 
@@ -588,7 +600,7 @@ Ring reset alone (``ring_rst_n``):
   nothing while in reset. The core keeps its active page and delay. An armed
   swap whose request falls before the strobe is cancelled, and a committed
   one completes. On leaving reset the ring side ignores its input until it
-  has seen ``ring_in_valid`` low, locks all four pages, and sends a query by
+  has seen ``ring_in_valid`` low, locks all four pages (eight in revision 2.0), and sends a query by
   itself. The answer unlocks the free pages.
 
 Clock domains and crossings
@@ -946,3 +958,94 @@ record. The SRAM clocks of a copy also start in two steps, the delay SRAMs
 at the first strobe (about 3 mW a copy on the views' figures) and the tap
 read ports at the first swap (about 9 mW), and the sixteen copies take each
 step in the same cycle on the shared strobe (integration notes).
+
+Eight-page revision
+-------------------
+
+Revision 2.0 is revision 1.5 with eight tap pages instead of four, laid out
+on the compact floorplan as release 2.0. A slice then holds one active page,
+one pending during a swap and up to six that firmware loads over the ring
+ahead of time. Loading one page on all sixteen slices takes about 54 us of
+ring time (16 bands x 7 taps x 3 words a slice at 100 MHz), so with six free
+pages a fading channel can run six steps ahead of the ring instead of two.
+Firmware sees the new page numbers, hence the new major revision. The
+datapath, word widths and rounding, ``OWN_TAPS`` = 5, delays 0 to 127, the
+swap point, start-up and flush, each reset alone, scan, the SRAM clock gates
+and the latency B + 16 D + P with P = 33 are those of revision 1.5. The
+outline, pins shape for shape, grid, M7 straps, feed points, clocks and port
+budgets are those of release 1.4, so release 2.0 drops into the slot of a
+1.4 or 1.5 copy.
+
+Pages
+~~~~~
+
+Everything that names a page carries three bits: the tap write's page, the
+swap's page, the DELAY registers (eight of them, at 0x04 to 0x0B), the page
+lock, the next page that crosses to the core with a swap, the core's active
+and pending page and the answer. The packet fields, the PAGES register and
+the CONFIG page count are given in the interface specification (Revision
+2.0). Each new field lies in bits or at addresses that revision 1.1 ignores
+or reads as zero, so firmware for revision 1.1 that uses pages 0 to 3 and
+writes zero to the bits that it ignores runs unchanged. Firmware that sets
+an ignored bit can name a page from 4 to 7 without meaning to. A tap write
+with argument bit 0 set goes to page ``p`` + 4, and a swap with argument bit
+2 set names page ``p`` + 4, which is refused while that page has no valid
+delay.
+
+The rules of Pages and swaps, Page lock and Resets alone hold with eight
+pages. Outside recovery at most two pages are locked, and all eight while
+recovering. A ring reset clears all eight delay valid bits.
+
+Tap store
+~~~~~~~~~
+
+The three tap SRAMs are ``fakeregfile_128x64``, the register file of
+revision 1.5 with one more address bit and the same Liberty timing and
+power. The word for page ``p`` and band ``b`` is at address ``16 p + b``.
+The read address is the core's active page and the band, and the write
+address is the tap write's page and band, both registered as before. The
+read data reaches the FIR's tap registers over the same path, so the SRAM
+read paths keep their timing.
+
+Tap SRAM column
+~~~~~~~~~~~~~~~
+
+The taller macros (33.6 um against 28.0 um) take the column from 85.0 to
+101.9 um (three macros and two 0.53 um gaps). It stays flush with the west
+core edge in MY with its top at the middle of the strip, so it reaches from
+46.0 to 147.8 um instead of from 62.8 um, and the west pins stay 4 um above
+it. Its extra 16.8 um lie in the south band, where the synthesis bank has
+room (the band loses about 150 um2 of its 3,236 um2 and keeps the 1.3 cells
+at 61%). Along the column the channel to the delay SRAM column keeps its
+27.73 um between the halos, and M4 and M6 give 2,122 and 1,591 tracks across
+it for the 3 x 64 read data.
+
+The macros add 3 x 8.36 x 5.6 = 140.5 um2, 0.88% of the core, so the
+starting utilization is 65.9% instead of 65.03%. The layout must still end
+below 75%.
+
+The tap SRAMs get the grid of release 1.4: M5 straps on a 1.08 um pitch and
+M6 straps on a 2.7 um pitch of each net over each macro, cut down to its M4
+supply pins and up to the M7 straps. The 128-word macro has 45 supply pin
+stripes of each net against 19, so its current spreads over more vias. The
+M7 straps keep their pitch of 9.6 um and their offset, the tap column keeps
+its strap at core x 1.0 um, and the chip's M8 straps meet them at the same
+84 VDD and 78 VSS points.
+
+Power while streaming
+~~~~~~~~~~~~~~~~~~~~~
+
+The goal of release 2.0 is judged while samples stream: from the first
+cycle of the workload in which a page is active and the delay line runs
+(18.973 us, core cycle 21,342, once the first swap has taken effect) to the
+end of the workload (23.498 us). The workload's packets and samples are
+those of release 1.5, so the figures compare, and the run record gives the
+whole workload's figure beside it. Release 1.5 draws 62.0 mW a copy in
+nearly the same window, and the goal is 64.0 mW. The tap SRAMs have the same
+Liberty power as before, and the added logic is on the ring side (four more
+delay registers and wider page fields, about 50 flops on a gated
+``ring_clk``), so we expect about 62 mW. The drop is judged at the streaming
+power, with 1.44 mW for each tap SRAM (the 1.2 mW of the 64-word macro scaled
+by its Liberty area) and 2.0 mW for each delay SRAM. Release 1.5 dropped
+1.18% on VSS at its streaming power, and the 0.7 mW more at the tap column
+should keep 2.0 below 1.3%.
