@@ -18,7 +18,10 @@ REVISION ?= 1.0
 HASH := $(BUILD)/hash
 REPORTS := $(BUILD)/reports
 SLOW_LIBS = $(foreach vt,$(SYNTH_VT) $(filter-out $(SYNTH_VT),$(LAYOUT_VT)),$(sort $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)))
-MACRO_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib
+# The tap SRAM is the 64-word register file up to revision 1.5 and the 128-word one from 2.0
+TAP_RAM = fakeregfile_64x64
+export MACRO_MASTERS = fakeram_256x64 $(TAP_RAM)
+MACRO_LIBS = $(foreach macro,$(MACRO_MASTERS),$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib)
 EQUIVALENCE_LIBS = $(SLOW_LIBS) $(MACRO_LIBS)
 
 export DESIGN_TOP := $(TOP)
@@ -61,6 +64,12 @@ LOW_POWER_REVISION := build/low_power/revision
 LOW_POWER_SOURCES := build/low_power/src
 LOW_POWER_BUILD := build/low_power/flow
 LOW_POWER_MAKE = $(MAKE) --no-print-directory REVISION=1.5 BUILD=$(LOW_POWER_BUILD) DESIGN=$(LOW_POWER_SOURCES)/design.json THREADS=$(THREADS)
+# Release 2.0 is revision 2.0, revision 1.5 with eight tap pages in 128-word tap SRAMs, laid out
+# afresh on the compact floorplan with the tap SRAM column re-placed, in a build of its own
+EIGHT_PAGES_REVISION := build/eight_pages/revision
+EIGHT_PAGES_SOURCES := build/eight_pages/src
+EIGHT_PAGES_BUILD := build/eight_pages/flow
+EIGHT_PAGES_MAKE = $(MAKE) --no-print-directory REVISION=2.0 BUILD=$(EIGHT_PAGES_BUILD) DESIGN=$(EIGHT_PAGES_SOURCES)/design.json THREADS=$(THREADS)
 FLOW_SETTINGS :=
 FUNC_SDC := constraints/func.sdc
 SYNTH_VT := RVT LVT
@@ -125,6 +134,20 @@ FLOW_SETTINGS := flow/settings_compact.tcl flow/settings_low_power.tcl
 POWER_SOURCES := signoff/$(TOP)_compact.power.toml
 FLOORPLAN_TARGETS := --utilization 0.65 --pin-reference build/flow/floorplan.def
 UTILIZATION_TARGETS := --starting 65 --final-ceiling 75
+LATER_COPIES := twiddle_[iq]
+else ifeq ($(REVISION),2.0)
+SIGNOFF_CONFIG := signoff/$(TOP)_eight_pages.toml
+SCAN_CHAIN_REPORT = $(REPORTS)/scan_chains_clone.rpt
+HANDOFF_FIGURES := doc/handoff_figures_2.0.rst
+TB_DIR := $(EIGHT_PAGES_REVISION)/tb
+START_BUILD := $(BUILD)
+FLOW_SETTINGS := flow/settings_compact.tcl flow/settings_low_power.tcl flow/settings_eight_pages.tcl
+TAP_RAM = fakeregfile_128x64
+# The outline, pins, grid and feed points of release 1.4. The taller tap SRAMs add 140.5 um2, 0.88% of
+# the core, to the 65.03% of the compact plan (specification, Eight-page revision).
+POWER_SOURCES := signoff/$(TOP)_compact.power.toml
+FLOORPLAN_TARGETS := --utilization 0.65 --pin-reference build/flow/floorplan.def
+UTILIZATION_TARGETS := --starting 65.9 --final-ceiling 75
 LATER_COPIES := twiddle_[iq]
 else
 SIGNOFF_CONFIG := signoff/$(TOP).toml
@@ -212,7 +235,7 @@ early: $(BUILD)/$(EARLY_STAGE).odb
 LEF_DIR = $(FLOW_HOME)/platforms/asap7/lef
 FLOORPLAN_LEFS = $(LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef \
 	$(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef \
-	$(LEF_DIR)/fakeram_256x64.lef $(LEF_DIR)/fakeregfile_64x64.lef
+	$(foreach macro,$(MACRO_MASTERS),$(LEF_DIR)/$(macro).lef)
 check_floorplan: $(BUILD)/place.odb
 	python3 scripts/check_floorplan.py --floorplan $(BUILD)/floorplan.def --placed $(BUILD)/place.def \
 		--settings flow/settings.tcl $(FLOW_SETTINGS) --instances $(BUILD)/instances.tcl --lef $(FLOORPLAN_LEFS) $(FLOORPLAN_TARGETS) \
@@ -358,7 +381,7 @@ vt_share: $(SYNTH_NETLIST) $(BUILD)/place.odb
 # The testbench and the ring chain test in the four-state simulator. The SRAM models are the
 # project's: the kit's delay SRAM model ORs a write into the old word.
 SIM := $(BUILD)/sim
-SIM_MODELS := macros/fakeregfile_64x64.v macros/fakeram_256x64.v
+SIM_MODELS := macros/$(TAP_RAM).v macros/fakeram_256x64.v
 CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 bench_plusargs = $(shell python3 scripts/design_sources.py $(DESIGN) plusargs $(1))
 
@@ -509,6 +532,7 @@ include flow/grade.mk
 include flow/supply.mk
 include flow/compact.mk
 include flow/low_power.mk
+include flow/eight_pages.mk
 
 # Feed points of the drop analysis, from the finished layout and the chip's M8 pitch (integration notes)
 POWER_SOURCES ?= signoff/$(TOP).power.toml

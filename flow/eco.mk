@@ -29,9 +29,9 @@ $(ECO_RUNS): eco_%: eco_sources
 	@$(ECO_MAKE) $*
 endif
 
-# Revision 1.1's RTL and testbench, in the ECO, the speed grade and the compact layout, and revision
-# 1.5's RTL, which keeps that testbench
-ifneq ($(filter 1.1 1.2 1.3 1.3-1g25 1.4 1.5,$(REVISION)),)
+# Revision 1.1's RTL and testbench, in the ECO, the speed grade and the compact layout, revision
+# 1.5's RTL, which keeps that testbench, and revision 2.0 with its own
+ifneq ($(filter 1.1 1.2 1.3 1.3-1g25 1.4 1.5 2.0,$(REVISION)),)
 # Core and ring resets started in every clk cycle of a swap and of a query handshake, of every
 # length from 1 to 40 cycles and at three ring_clk phases, with the answer hold check bound into
 # the testbench. The cases are dealt out to THREADS simulator processes of one thread each.

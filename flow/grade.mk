@@ -23,7 +23,7 @@ grade_early: ; @$(GRADE_MAKE) early EARLY_STAGE=global_place
 grade_target: ; @$(GRADE_MAKE) $(TARGET)
 endif
 
-ifneq ($(filter 1.2 1.4 1.5,$(REVISION)),)
+ifneq ($(filter 1.2 1.4 1.5 2.0,$(REVISION)),)
 PIN_SOURCE := build/flow/floorplan.def
 $(PIN_SOURCE):
 	@$(MAKE) --no-print-directory REVISION=1.0 BUILD=build/flow DESIGN=design.json THREADS=$(THREADS) floorplan
@@ -31,7 +31,7 @@ $(BUILD)/floorplan.odb: $(call stamps,$(PIN_SOURCE))
 endif
 
 # Checks of the grade that the supply ECO's layouts and the compact layout share
-ifneq ($(filter 1.2 1.3 1.3-1g25 1.4 1.5,$(REVISION)),)
+ifneq ($(filter 1.2 1.3 1.3-1g25 1.4 1.5 2.0,$(REVISION)),)
 
 # SLVT share of the routed netlist
 .PHONY: vt_share_final pins_match
@@ -39,10 +39,10 @@ vt_share_final: $(VIEWS)/$(TOP).v
 	@mkdir -p $(REPORTS)
 	@python3 scripts/vt_share.py $(ROUTED_NETLIST) | tee $(REPORTS)/vt_share_final.rpt; exit $${PIPESTATUS[0]}
 
-# Pins and M7 supply straps of the abstract against the 1.125 GHz block's, or for release 1.5 against
-# the compact layout's
-REFERENCE_ABSTRACT := $(if $(filter 1.5,$(REVISION)),build/compact/flow/views/$(TOP).lef,build/flow/views/$(TOP).lef)
-pins_match: $(VIEWS)/$(TOP).lef $(if $(filter 1.5,$(REVISION)),$(REFERENCE_ABSTRACT))
+# Pins and M7 supply straps of the abstract against the 1.125 GHz block's, or for releases 1.5 and 2.0
+# against the compact layout's
+REFERENCE_ABSTRACT := $(if $(filter 1.5 2.0,$(REVISION)),build/compact/flow/views/$(TOP).lef,build/flow/views/$(TOP).lef)
+pins_match: $(VIEWS)/$(TOP).lef $(if $(filter 1.5 2.0,$(REVISION)),$(REFERENCE_ABSTRACT))
 	@mkdir -p $(REPORTS)
 	@python3 scripts/compare_abstracts.py --reference $(REFERENCE_ABSTRACT) --candidate $(VIEWS)/$(TOP).lef \
 		| tee $(REPORTS)/pins_match.rpt; exit $${PIPESTATUS[0]}

@@ -31,7 +31,7 @@ $(LOW_POWER_RUNS): low_power_%: low_power_sources
 	@$(LOW_POWER_MAKE) $*
 endif
 
-ifeq ($(REVISION),1.5)
+ifneq ($(filter 1.5 2.0,$(REVISION)),)
 # The testbench runs with a check bound into every SRAM wrapper: each gated clock edge comes with the
 # enable that the macro samples, and there are as many gated edges as enabled ones
 SRAM_GATE_CHECK := tests/sram_gate_check.sv

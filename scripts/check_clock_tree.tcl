@@ -40,7 +40,7 @@ proc run_check {} {
     set spef [input_file CLOCK_TREE_SPEF]
     set sdc [input_file CLOCK_TREE_SDC]
     set platform_dir $::env(FLOW_HOME)/platforms/asap7
-    set macro_masters {fakeram_256x64 fakeregfile_64x64}
+    set macro_masters $::env(MACRO_MASTERS)
 
     # Views
     read_lef $platform_dir/lef/asap7_tech_1x_201209.lef

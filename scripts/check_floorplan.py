@@ -386,6 +386,8 @@ def main():
     settings = {}
     for path in args.settings:
         settings.update(read_settings(path))
+    global TAP_RAM
+    TAP_RAM = settings.get("tap_ram_master", TAP_RAM)
     instances = read_instances(args.instances)
     floorplan = Design(args.floorplan)
     placed = Design(args.placed)

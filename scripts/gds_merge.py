@@ -14,7 +14,7 @@ except ImportError:
 parser = argparse.ArgumentParser(description=__doc__)
 parser.add_argument("--def", dest="def_file", required=True, help="final DEF")
 parser.add_argument("--output", required=True, help="GDS to write")
-parser.add_argument("--macro-lef", nargs="*", default=["fakeram_256x64.lef", "fakeregfile_64x64.lef"],
+parser.add_argument("--macro-lef", nargs="*", default=[f"{name}.lef" for name in os.environ["MACRO_MASTERS"].split()],
                     help="LEF files of the macros, in the platform's lef folder")
 parser.add_argument("--allow-empty", default=r"fake(ram|regfile)_\w+",
                     help="cells that may stay empty: macros that have no layout of their own")

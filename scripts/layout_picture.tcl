@@ -4,8 +4,7 @@ set platform_dir $::env(FLOW_HOME)/platforms/asap7
 file delete $::env(LAYOUT_PICTURE)
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 foreach lef [lsort [glob $platform_dir/lef/asap7sc7p5t_28_*_1x_220121a.lef]] { read_lef $lef }
-read_lef $platform_dir/lef/fakeram_256x64.lef
-read_lef $platform_dir/lef/fakeregfile_64x64.lef
+foreach macro $::env(MACRO_MASTERS) { read_lef $platform_dir/lef/$macro.lef }
 read_def $::env(LAYOUT_DEF)
 
 # About 1300 pixels for the 325 um of the strip, north up, fill cells hidden.

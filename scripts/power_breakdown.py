@@ -9,7 +9,7 @@ import sys
 from collections import Counter, defaultdict
 
 # Fixed power in mW that the sign-off adds to each SRAM on top of its Liberty figures
-SRAM_ADDERS_MW = {"fakeram_256x64": 2.0, "fakeregfile_64x64": 1.2}
+SRAM_ADDERS_MW = {"fakeram_256x64": 2.0, "fakeregfile_64x64": 1.2, "fakeregfile_128x64": 1.44}
 SRAM_CELL = re.compile(r"fake(ram|regfile)")
 REGISTER_CELL = re.compile(r"(S?DFF|SDF|DHL|DLL)")
 CLOCK_GATE_CELL = re.compile(r"ICG")
