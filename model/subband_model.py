@@ -7,6 +7,8 @@ Usage:
                                                          the same with one deliberate fault, which must fail
   python3 model/subband_model.py --bank-delay           bank delay B and latency from the register-free bank
   python3 model/subband_model.py tests/cases/NAME.json  run one case and print its rounding statistics
+  python3 model/subband_model.py --pages 8 tests/eight_pages/cases/NAME.json
+                                                         the same for a slice of eight pages (revision 2.0)
 
 Complex values are numpy int64 arrays whose last axis holds (I, Q).
 """
@@ -31,7 +33,11 @@ INPUT_MAXIMUM = 2047
 MAXIMUM_DELAY = 127
 FLUSH_BLOCKS = 2
 SWAP_SPACING = 32
+
+# tap pages of a slice: four in revision 1.1, eight in revision 2.0. Only the case
+# description depends on it, not the arithmetic.
 PAGES = 4
+PAGE_COUNTS = {4: "1.1", 8: "2.0"}
 
 # figures fixed by the specification
 BANK_DELAY = 62
@@ -425,10 +431,17 @@ def make_segment(description, random):
 
 
 class Case:
-    def __init__(self, path):
+    """A case for a slice of `pages` tap pages. The description is read from `path`
+    unless it is given."""
+
+    def __init__(self, path, pages=PAGES, description=None):
         path = pathlib.Path(path)
-        description = json.loads(path.read_text())
+        if pages not in PAGE_COUNTS:
+            raise ValueError(f"{pages} pages: a slice holds " + " or ".join(map(str, PAGE_COUNTS)))
+        if description is None:
+            description = json.loads(path.read_text())
         self.name = path.stem
+        self.page_count = pages
         self.description = description.get("description", "")
         self.own_taps = int(description["own_taps"])
         if not 3 <= self.own_taps <= 5:
@@ -452,13 +465,14 @@ class Case:
             raise ValueError(f"{path}: segments hold {self.samples} samples, not {description['samples']}")
         self.impulse = impulses[0] if len(impulses) == 1 else None
 
-        # pages
+        # pages, the unlisted ones with zero taps at D = 0
         listed = description["pages"]
-        if len(listed) > PAGES:
-            raise ValueError(f"{path}: more than {PAGES} pages")
+        if len(listed) > pages:
+            raise ValueError(f"{path}: more than {pages} pages")
+        self.listed_pages = len(listed)
         self.pages = [make_page(listed[index] if index < len(listed) else {}, self.own_taps,
                                 np.random.default_rng([seed, 2, index]))
-                      for index in range(PAGES)]
+                      for index in range(pages)]
 
         # swaps
         self.swaps = [(int(swap["block"]), int(swap["page"])) for swap in description["swaps"]]
@@ -469,7 +483,7 @@ class Case:
                 raise ValueError(f"{path}: swaps less than {SWAP_SPACING} blocks apart")
             if block < 0 or block + self.own_taps - 1 >= blocks:
                 raise ValueError(f"{path}: swap at block {block} does not take effect inside the case")
-            if not 0 <= page < PAGES or page == active:
+            if not 0 <= page < pages or page == active:
                 raise ValueError(f"{path}: swap to page {page} would be refused")
             active = page
 
@@ -494,8 +508,8 @@ def statistics_table():
     return "\n".join(lines)
 
 
-def describe_case(path):
-    case = Case(path)
+def describe_case(path, pages=PAGES):
+    case = Case(path, pages)
     y = case.run()
     print(f"{case.name}: {case.description}")
     print(f"  {case.samples} samples, OWN_TAPS {case.own_taps}, swaps "
@@ -650,7 +664,80 @@ def self_test():
     check(whole_error <= 12 and whole_rms <= 4,
           f"whole model within {whole_error:.2f} LSB, rms {whole_rms:.2f}, of floating point (bounds 12 and 4)")
 
+    eight_page_checks(check)
     return failures
+
+
+def self_test_case(pages, listed, swaps, seed=7):
+    """A case for the self-test: random taps at the listed delays, random input, and
+    SWAP_SPACING blocks after the last swap."""
+    blocks = max(block for block, _ in swaps) + SWAP_SPACING
+    taps = {"kind": "random", "gain": 0.9, "decay": 0.6, "leakage": 0.4}
+    description = {
+        "seed": seed, "own_taps": 4, "samples": blocks * BANDS,
+        "input": [{"kind": "random", "samples": blocks * BANDS, "rms": 300}],
+        "pages": [{"delay": delay, "taps": taps} for delay in listed],
+        "swaps": [{"block": block, "page": page} for block, page in swaps],
+    }
+    return Case("self-test.json", pages, description)
+
+
+def refused(pages, listed, swaps):
+    try:
+        self_test_case(pages, listed, swaps)
+    except ValueError:
+        return True
+    return False
+
+
+def eight_page_checks(check):
+    """Revision 2.0: a slice of eight pages, with the arithmetic of four."""
+    delays = (6, 2, 9, 0, 12, 4, 15, 7)
+    walk = [(0, 3), (32, 4), (64, 3), (96, 4), (128, 5), (160, 6), (192, 7), (224, 0)]
+    case = self_test_case(8, delays, walk)
+    own_taps = case.own_taps
+    schedule = page_schedule(case.samples // BANDS, case.swaps, own_taps)
+    check(all(schedule[block + own_taps - 2] != page and schedule[block + own_taps - 1] == page
+              for block, page in walk[1:]) and case.active_delay_at(walk[-1][0] + own_taps - 1) == delays[0],
+          "eight pages: swaps 3 to 4, 4 to 3, 4 to 7 and 7 to 0 take effect at block m + T - 1")
+
+    # the walk against floating point, as the whole model above
+    error = np.abs(numpy_complex(case.run())
+                   - floating_point_convolver(case.x, case.pages, case.swaps, own_taps))
+    walk_error = float(error.max())
+    walk_rms = float(np.sqrt(np.mean(error ** 2)))
+    check(walk_error <= 12 and walk_rms <= 4,
+          f"eight pages: walk through pages 3, 4, 3, 4 to 7 and 0 within {walk_error:.2f} LSB, "
+          f"rms {walk_rms:.2f}, of floating point (bounds 12 and 4)")
+
+    # each page above 3 is its own: read as page p mod 4 the output differs while it is active
+    y = case.run()
+    aliased = convolver(case.x, case.pages, [(block, page % 4) for block, page in walk], own_taps)
+    high = np.repeat(schedule >= 4, BANDS)
+    high[:BANDS * (own_taps + 6)] = False
+    spans = np.split(np.flatnonzero(high), np.flatnonzero(np.diff(np.flatnonzero(high)) > 1) + 1)
+    smallest = min(int(np.abs(y[span] - aliased[span]).max()) for span in spans)
+    check(smallest > 100, f"eight pages: pages 4 to 7 are not pages 0 to 3 (output apart by at least "
+          f"{smallest} LSB in each of their spans)")
+
+    # four listed pages give the same pages and output with four pages as with eight
+    four = [(0, 0), (32, 1), (64, 2), (96, 3), (128, 0)]
+    small, large = self_test_case(4, delays[:4], four), self_test_case(8, delays[:4], four)
+    same_pages = all(a.delay == b.delay and np.array_equal(a.own, b.own) and np.array_equal(a.lower, b.lower)
+                     and np.array_equal(a.upper, b.upper) for a, b in zip(small.pages, large.pages))
+    unlisted_zero = all(page.delay == 0 and not page.own.any() and not page.lower.any() and not page.upper.any()
+                        for page in large.pages[4:])
+    check(len(small.pages) == 4 and len(large.pages) == 8 and same_pages and unlisted_zero
+          and np.array_equal(small.run(), large.run()),
+          "four listed pages: the same taps, delays and output bit for bit with four pages as with eight")
+
+    # the page count bounds the pages and swaps
+    check(not refused(8, delays, [(0, 7), (32, 0)]) and refused(8, delays, [(0, 7), (32, 8)])
+          and refused(4, delays[:4], [(0, 3), (32, 4)]) and not refused(4, delays[:4], [(0, 3), (32, 0)]),
+          "a swap to page 8 is refused with eight pages, one to page 4 with four, 7 to 0 and 3 to 0 taken")
+    check(refused(8, delays + (1,), [(0, 0)]) and refused(4, delays[:5], [(0, 0)])
+          and refused(8, delays, [(0, 5), (32, 5)]),
+          "nine listed pages are refused with eight, five with four, and a swap from 5 to 5")
 
 
 def corrupt(what):
@@ -672,6 +759,8 @@ def main():
     parser.add_argument("--corrupt", choices=["prototype", "twiddle", "rounding"],
                         help="inject one fault before the self-test")
     parser.add_argument("--bank-delay", action="store_true")
+    parser.add_argument("--pages", type=int, choices=sorted(PAGE_COUNTS), default=PAGES,
+                        help="tap pages of the slice for the cases: 4 (revision 1.1, default) or 8 (2.0)")
     args = parser.parse_args()
     if not (args.case or args.self_test or args.bank_delay):
         parser.error("nothing to do")
@@ -693,7 +782,7 @@ def main():
             print(f"latency at D = {delay}: B + 16 D + P = {bank + BANDS * delay + PIPELINE_STAGES} cycles")
 
     for path in args.case:
-        describe_case(path)
+        describe_case(path, args.pages)
     return status
 
 
