@@ -358,6 +358,11 @@ check_tests: $(LOW_POWER_REVISION)/design.json
 	@grep -q "3 fields instead of 6" $(REPORTS)/power_breakdown_cut_line.rpt \
 		&& grep -q "the kinds add up to 4.1693 mW" $(REPORTS)/power_breakdown_wrong_total.rpt \
 		&& echo "power breakdown fails on the bad inputs as it should"
+	@if python3 scripts/compatibility_report.py --design tests/cases/compatibility_bad/design.json \
+		--logs tests/cases/compatibility_bad --expected tests/eight_pages/compatibility.txt > $(REPORTS)/compatibility_bad.rpt 2>&1; then \
+		cat $(REPORTS)/compatibility_bad.rpt; echo "compatibility report did not fail on a bad input"; exit 1; fi
+	@grep -q "UNEXPLAINED at 900.000 ns: DELAY 0 after the ring reset" $(REPORTS)/compatibility_bad.rpt \
+		&& echo "compatibility report fails on an error that no listed reason explains, as it should"
 	@rm -rf $(SIM)/gate_open_bad && mkdir -p $(SIM)/gate_open_bad && cp -r $(LOW_POWER_REVISION)/rtl $(SIM)/gate_open_bad/
 	@sed -i "s/\.enable(enable),/.enable(1'b1),/" $(SIM)/gate_open_bad/rtl/delay_ram.sv
 	@if cmp -s $(LOW_POWER_REVISION)/rtl/delay_ram.sv $(SIM)/gate_open_bad/rtl/delay_ram.sv; then \

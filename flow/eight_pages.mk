@@ -30,3 +30,25 @@ EIGHT_PAGES_RUNS := eight_pages_bench_sim eight_pages_shadow_hold eight_pages_ri
 $(EIGHT_PAGES_RUNS): eight_pages_%: eight_pages_sources
 	@$(EIGHT_PAGES_MAKE) $*
 endif
+
+# Revision 1.1's locked testbench, unchanged, on revision 2.0 (tests/eight_pages/compatibility.txt)
+ifeq ($(REVISION),1.0)
+.PHONY: eight_pages_compatibility
+eight_pages_compatibility: eight_pages_sources low_power_sources
+	@$(EIGHT_PAGES_MAKE) compatibility
+endif
+
+ifeq ($(REVISION),2.0)
+LOCKED_DESIGN := $(LOW_POWER_REVISION)/design.json
+.PHONY: compatibility
+compatibility:
+	@rm -rf $(SIM)/compatibility && mkdir -p $(SIM)/compatibility $(REPORTS)
+	@pids=""; for run in $(shell python3 scripts/design_sources.py $(LOCKED_DESIGN) runs); do \
+		( $(call simulate,$(shell python3 scripts/design_sources.py $(LOCKED_DESIGN) bench_top),--threads 1 \
+		$(shell python3 scripts/design_sources.py $(LOCKED_DESIGN) bench_files) tests/eight_pages/compatibility_monitor.sv \
+		$(RTL_FILES) $(SIM_MODELS),$(CELL_MODELS),$$(python3 scripts/design_sources.py $(LOCKED_DESIGN) plusargs $$run) \
+		+max_errors=1000000 +period_ns=$(CLOCK_PERIOD_NS),$(SIM)/compatibility/run$$run.log) > /dev/null ) & pids="$$pids $$!"; \
+	done; for pid in $$pids; do wait $$pid || true; done
+	@python3 scripts/compatibility_report.py --design $(LOCKED_DESIGN) --logs $(SIM)/compatibility \
+		--expected tests/eight_pages/compatibility.txt | tee $(REPORTS)/compatibility.rpt; exit $${PIPESTATUS[0]}
+endif

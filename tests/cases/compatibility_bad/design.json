@@ -1,0 +1,1 @@
+{"top": "subband_convolver", "files": [], "bench": {"top": "subband_convolver_tb", "files": [], "plusargs": ["+test=workload"]}}
