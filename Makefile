@@ -159,7 +159,7 @@ endif
 FLOORPLAN_BUILD ?= $(START_BUILD)
 SIGNOFF_DIR = build/signoff/$(basename $(notdir $(SIGNOFF_CONFIG)))
 
-all: handoff eco_handoff grade_handoff supply_handoff grade_supply_handoff compact_handoff low_power_handoff
+all: handoff eco_handoff grade_handoff supply_handoff grade_supply_handoff compact_handoff low_power_handoff eight_pages_handoff
 
 # Content stamps: a stamp's date moves only when its file's content does, so a stage is redone
 # when what it reads has changed and not when a file was merely touched or rebuilt alike. Each make
@@ -559,16 +559,19 @@ signoff_revision: backend power_sources
 # Every release. 1.0 is built from the frozen RTL and scripts first. Then three chains are built side
 # by side: the ECO of 1.1 on 1.0's database and the supply ECO on it, the speed grade from 1.1's RTL
 # and the supply ECO on it, and the compact layout from 1.1's RTL followed by the low-power layout
-# from 1.5's RTL, whose pins are checked against the compact one's. The sign-offs run one at a time, and
+# from 1.5's RTL and the eight-page layout from 2.0's RTL, whose pins are checked against the compact
+# one's. The sign-offs run one at a time, and
 # each revision's project checks run beside the next sign-off. Each step's output is in
 # build/signoff_logs.
 SIGNOFF_LOGS := build/signoff_logs
 RELEASE_MAKES := "1.0|$(MAKE) --no-print-directory" "1.1|$(ECO_MAKE)" "1.2|$(GRADE_MAKE)" \
-	"1.3|$(SUPPLY_MAKE)" "1.3-1g25|$(GRADE_SUPPLY_MAKE)" "1.4|$(COMPACT_MAKE)" "1.5|$(LOW_POWER_MAKE)"
+	"1.3|$(SUPPLY_MAKE)" "1.3-1g25|$(GRADE_SUPPLY_MAKE)" "1.4|$(COMPACT_MAKE)" "1.5|$(LOW_POWER_MAKE)" \
+	"2.0|$(EIGHT_PAGES_MAKE)"
 signoff:
 	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS); start=$$(date +%s); \
 	elapsed() { echo "$$(( ($$(date +%s) - start) / 60 )) min"; }; \
-	$(MAKE) --no-print-directory eco_sources grade_sources compact_sources low_power_sources > $(SIGNOFF_LOGS)/sources.log 2>&1 \
+	$(MAKE) --no-print-directory eco_sources grade_sources compact_sources low_power_sources eight_pages_sources \
+		> $(SIGNOFF_LOGS)/sources.log 2>&1 \
 		|| { tail -20 $(SIGNOFF_LOGS)/sources.log; exit 1; }; \
 	$(MAKE) --no-print-directory backend > $(SIGNOFF_LOGS)/build_1.0.log 2>&1; built_1_0=$$?; \
 	( $(ECO_MAKE) backend > $(SIGNOFF_LOGS)/build_1.1.log 2>&1 && \
@@ -576,10 +579,11 @@ signoff:
 	( $(GRADE_MAKE) backend > $(SIGNOFF_LOGS)/build_1.2.log 2>&1 && \
 		$(GRADE_SUPPLY_MAKE) backend > $(SIGNOFF_LOGS)/build_1.3-1g25.log 2>&1 ) & grade_chain=$$!; \
 	( $(COMPACT_MAKE) backend > $(SIGNOFF_LOGS)/build_1.4.log 2>&1 && \
-		$(LOW_POWER_MAKE) backend > $(SIGNOFF_LOGS)/build_1.5.log 2>&1 ) & compact_chain=$$!; \
+		$(LOW_POWER_MAKE) backend > $(SIGNOFF_LOGS)/build_1.5.log 2>&1 && \
+		$(EIGHT_PAGES_MAKE) backend > $(SIGNOFF_LOGS)/build_2.0.log 2>&1 ) & compact_chain=$$!; \
 	wait $$eco_chain; built_eco=$$?; wait $$grade_chain; built_grade=$$?; wait $$compact_chain; built_compact=$$?; \
 	echo "builds: 1.0 exit $$built_1_0, 1.1 and 1.3 exit $$built_eco, 1.2 and 1.3-1g25 exit $$built_grade," \
-		"1.4 and 1.5 exit $$built_compact, $$(elapsed)"; \
+		"1.4, 1.5 and 2.0 exit $$built_compact, $$(elapsed)"; \
 	checks=""; \
 	for entry in $(RELEASE_MAKES); do revision=$${entry%%|*}; command=$${entry#*|}; \
 		$$command signoff_run > $(SIGNOFF_LOGS)/signoff_$$revision.log 2>&1; \
@@ -611,6 +615,7 @@ release_figures:
 	@python3 scripts/release_figures.py --output $(REPORTS)/release_figures.rst \
 		"1.1, 1.125 GHz=build/signoff/$(TOP)_eco" "1.2, 1.25 GHz=build/signoff/$(TOP)_1g25" \
 		"1.3, 1.125 GHz=build/signoff/$(TOP)_supply" "1.3, 1.25 GHz=build/signoff/$(TOP)_1g25_supply" \
-		"1.4, compact=build/signoff/$(TOP)_compact" "1.5, low power=build/signoff/$(TOP)_low_power"
+		"1.4, compact=build/signoff/$(TOP)_compact" "1.5, low power=build/signoff/$(TOP)_low_power" \
+		"2.0, eight pages=build/signoff/$(TOP)_eight_pages"
 	@cmp -s $(REPORTS)/release_figures.rst $(RELEASE_FIGURES) || { diff -u $(RELEASE_FIGURES) $(REPORTS)/release_figures.rst | head -40; \
 		echo "$(RELEASE_FIGURES) differs from the sign-off runs: copy $(REPORTS)/release_figures.rst over it"; exit 1; }

@@ -51,4 +51,12 @@ compatibility:
 	done; for pid in $$pids; do wait $$pid || true; done
 	@python3 scripts/compatibility_report.py --design $(LOCKED_DESIGN) --logs $(SIM)/compatibility \
 		--expected tests/eight_pages/compatibility.txt | tee $(REPORTS)/compatibility.rpt; exit $${PIPESTATUS[0]}
+
+# Power and drop on the whole workload, beside the sign-off's streaming window
+WORKLOAD_CONFIG := signoff/$(TOP)_eight_pages.workload.toml
+.PHONY: workload_power
+workload_power: backend power_sources
+	@signoff run $(WORKLOAD_CONFIG) --only power,ir --out build/signoff/$(notdir $(basename $(WORKLOAD_CONFIG)))
+
+PROJECT_CHECKS += compatibility
 endif

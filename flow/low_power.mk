@@ -66,14 +66,16 @@ setup_margin:
 PROJECT_CHECKS += setup_margin sram_gates
 endif
 
-# Power and drop in the workload's streaming window (19.1 to 22.9 us), and the power breakdown, for
-# releases 1.4 and 1.5
+# Power and drop in the workload's streaming window (19.1 to 22.9 us) for releases 1.4 and 1.5, and
+# the power breakdown of their sign-off runs and of release 2.0's
 ifneq ($(filter 1.4 1.5,$(REVISION)),)
 STEADY_CONFIG := $(basename $(SIGNOFF_CONFIG)).steady.toml
 .PHONY: steady_power
 steady_power: backend power_sources
 	@signoff run $(STEADY_CONFIG) --only power,ir --out build/signoff/$(notdir $(basename $(STEADY_CONFIG)))
+endif
 
+ifneq ($(filter 1.4 1.5 2.0,$(REVISION)),)
 # Power of the layout's sign-off run by unit and by kind. The clock-pin run reads the libraries,
 # database, parasitics and activity that the sign-off's power analysis read.
 SIGNOFF_POWER = $(SIGNOFF_DIR)/power/power.tcl
