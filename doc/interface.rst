@@ -406,10 +406,14 @@ bits  name              after ring after core meaning
 15:8  locked            0xFF       0xFF       page p locked (bit 8 + p)
 ===== ================= ========== ========== ===========================================
 
-All eight pages are locked exactly while STATUS shows ``recovering``. At
-other times at most two pages are locked, the active one and the pending one
-of an outstanding swap. The "after" columns have the meaning of STATUS's,
-and ``pending_page`` can change one edge later after a core reset in the same
+All eight pages are locked while STATUS shows ``recovering``, and after a
+core reset also from E1, two or three edges before ``recovering`` rises
+(specification, Resets alone). Firmware takes recovery from ``recovering``.
+At other times at most two pages are locked, the active one while
+``active_valid`` is high and the pending one of an outstanding swap. A query
+locks nothing, but it loads its page bits into ``pending_page`` as in
+revision 1.1. The "after" columns have the meaning of STATUS's, and
+``pending_page`` can change one edge later after a core reset in the same
 way.
 
 Reading a consistent view
@@ -424,9 +428,16 @@ the answer and a PAGES read after it then disagree, and the later one is the
 newer view. Firmware for revision 2.0 therefore takes every page field from
 PAGES alone and only the sticky bits, ``armed`` and ``recovering`` from
 STATUS. Where it needs both in one view, for example ``armed`` together with
-the pending page, it reads PAGES, STATUS and PAGES again, and repeats while
-the two PAGES words differ. ``armed`` comes from its own synchronizer and is
-not tied to an answer.
+the pending page, it reads PAGES, STATUS and PAGES again. It accepts the
+three words only if the two PAGES words are equal, the fields that STATUS
+shares with them agree (``active_page[1:0]``, ``active_valid``, ``request``,
+``pending_page[1:0]`` and the locks of pages 0 to 3), and ``recovering``
+agrees with all eight locks being set. Otherwise it reads again. A whole
+reset and recovery can fit between two reads and leave PAGES as it was, and
+the comparison of the shared fields catches a STATUS word taken inside it.
+A newly set bit 15 means a core reset since the last look, whatever the
+words show. ``armed`` comes from its own synchronizer and is not tied to an
+answer.
 
 Swap sequence
 ~~~~~~~~~~~~~
@@ -438,11 +449,20 @@ pages from 0 to 7) like this:
 2. Send a swap packet for page ``n``.
 3. Read STATUS from every slice until all show ``armed``.
 4. Have the timing block issue one frame strobe on the grid.
-5. Read PAGES until every slice shows ``active_page`` = ``n`` and
-   ``request`` low. Page ``a`` is then free.
+5. Read PAGES until every slice shows ``active_page`` = ``n``,
+   ``active_valid`` high and ``request`` low. Page ``a`` is then free.
 
 Firmware for revision 1.1 does step 5 with STATUS, which gives the same
-answer for pages 0 to 3.
+answer for pages 0 to 3. A reset in the middle of the sequence shows in
+STATUS (``recovering``, bit 15, and ``refused`` for a swap taken during
+recovery), and firmware then starts again from step 1 on that slice. After
+a core reset no page is active and PAGES reads ``active_page`` = 0 with
+``active_valid`` low, which step 5 does not take for page 0. A ring reset
+before the strobe cancels the swap, and the answer to the own query shows
+page ``a`` still active. A core reset can also leave the tap of the last tap
+write before it at the place of the tap write before that (specification,
+Resets alone), so firmware reloads the page of the last tap write after a
+core reset.
 
 Outcomes where requests meet
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -468,6 +488,13 @@ write to DELAY 7 (0x0B)                              written unless page 7 is lo
 read or write at 0x0C and above                      reads zero, write ignored, no refusal
 write to STATUS, CONFIG or PAGES                     ignored, no refusal
 STATUS or PAGES read at the edge of an answer        the value before or after the answer, each word whole
+query with page bits set (for example 0x87)          taken; ``pending_page`` shows 7, no page is locked by it
+swap to page 0 after a core reset                    taken if DELAY 0 is valid: no page is active, so page 0 is
+                                                     neither locked nor the active page
+tap write whose taking edge meets the start of a     the page, band, field and data registers load together without
+ring reset                                           a reset, and only the write enable takes the reset, so the tap
+                                                     is written whole at its own address or not at all
+tap write taken one edge before a ring reset starts  written into the SRAM at the first edge of the reset
 tap SRAM write and read on one address               cannot happen: writes go to unlocked pages, reads to the active
                                                      one
 ==================================================== ==============================================================

@@ -402,7 +402,7 @@ side (``ring_clk``) and the core (``clk``):
    So the FIR outputs ``Y[n]`` use the old page for ``n < N`` and the new one
    for ``n >= N``, and the model switches at the same block. The output
    changes over as the synthesis filter's window passes block ``N``. A
-   committed swap always completes. The strobe marks the same block on every slice, so
+   committed swap always completes, unless a core reset drops it. The strobe marks the same block on every slice, so
    all sixteen switch together.
 4. When the swap has taken effect the core loads its answer register (active
    page, active valid, sticky strobe error and core reset bits), clears its
@@ -949,8 +949,8 @@ because the leaf buffer copies that they replace carried only the SRAM pins.
 The whole saving lies in the charge that the SRAMs' views put on a clock
 edge while the macro is disabled. A real macro spends little on such an edge
 beyond its pin (25 fF at 0.7 V is about 14 uW at 1.125 GHz). The goal is
-judged on the workload, which streams for the last 3.9 us of its 23.5 us
-(from 19.1 us, once a page is active). In steady operation, with a page
+judged on the workload, which streams for the last 4.5 us of its 23.5 us
+(from 19.0 us, once a page is active). In steady operation, with a page
 active and the delay line running, the copy draws more than on the
 workload, because the tap read ports and the datapath then run in every
 cycle. The power in that window is given beside the workload's in the run
@@ -965,9 +965,10 @@ Eight-page revision
 Revision 2.0 is revision 1.5 with eight tap pages instead of four, laid out
 on the compact floorplan as release 2.0. A slice then holds one active page,
 one pending during a swap and up to six that firmware loads over the ring
-ahead of time. Loading one page on all sixteen slices takes about 54 us of
-ring time (16 bands x 7 taps x 3 words a slice at 100 MHz), so with six free
-pages a fading channel can run six steps ahead of the ring instead of two.
+ahead of time. Loading one page on all sixteen slices takes 7,168 ring
+cycles, about 72 us (16 bands x 7 taps of three words and an idle cycle a
+slice at 100 MHz, 54 us without the idle cycles), so with six free pages a
+fading channel can run six steps ahead of the ring instead of two.
 Firmware sees the new page numbers, hence the new major revision. The
 datapath, word widths and rounding, ``OWN_TAPS`` = 5, delays 0 to 127, the
 swap point, start-up and flush, each reset alone, scan, the SRAM clock gates
@@ -993,8 +994,24 @@ with argument bit 0 set goes to page ``p`` + 4, and a swap with argument bit
 delay.
 
 The rules of Pages and swaps, Page lock and Resets alone hold with eight
-pages. Outside recovery at most two pages are locked, and all eight while
-recovering. A ring reset clears all eight delay valid bits.
+pages. Outside recovery at most two pages are locked, the active one while
+``active_valid`` is high and the pending one of a swap, and all eight while
+recovering and from E1 of a core reset. A ring reset clears all eight delay
+valid bits. The page fields keep the load groups of revision 1.5, each of
+three bits. The tap write's page, band and field and the staged tap are one
+clock-gated group without a reset, and only the write enable takes the ring
+reset, so a ring reset at the edge that takes a tap write lets the tap be
+written whole at its own address or not at all. A tap write taken one edge
+before a ring reset starts is written into the SRAM at the first edge of
+the reset, since the SRAM samples the write enable before the reset clears
+it. The next page crosses in the group held while ``request`` is high, and
+the answer register holds all three bits of the active page without a
+reset. A core reset in the setup time of E1 can still put a tap at the place
+of the tap write before it (Resets alone), now on any of the eight pages.
+
+A scan test shifts random values through the SRAM wrappers' enable and
+address registers with the gates open, so every tap is lost and firmware
+reloads the pages after scan, as in revision 1.5.
 
 Tap store
 ~~~~~~~~~
@@ -1011,23 +1028,41 @@ Tap SRAM column
 ~~~~~~~~~~~~~~~
 
 The taller macros (33.6 um against 28.0 um) take the column from 85.0 to
-101.9 um (three macros and two 0.53 um gaps). It stays flush with the west
-core edge in MY with its top at the middle of the strip, so it reaches from
-46.0 to 147.8 um instead of from 62.8 um, and the west pins stay 4 um above
-it. Its extra 16.8 um lie in the south band, where the synthesis bank has
-room (the band loses about 150 um2 of its 3,236 um2 and keeps the 1.3 cells
-at 61%). Along the column the channel to the delay SRAM column keeps its
+101.9 um. The floorplan stacks them as before, from the top down with a gap
+that the placement snaps to the grid (0.528 um here). It stays flush with
+the west core edge in MY with its top at the middle of the strip, so the
+west pins stay 4.1 um above it, and it reaches 16.8 um further south:
+
+====== =============== ===============
+SRAM   1.4 y um        2.0 y um
+====== =============== ===============
+word 0 119.856-147.856 114.240-147.840
+word 1 91.344-119.344  80.112-113.712
+word 2 62.832-90.832   45.984-79.584
+====== =============== ===============
+
+Word 2 now lies beside the inverse FFT (38 to 68 um in 1.3) and below the
+FIR's span, so its read data, its read gate and the hold of its inputs are
+not assumed to keep their 1.5 timing. The sign-off times them, and the run
+record gives each tap SRAM's worst read path and the hold of its inputs and
+gate. The south band loses about 150 um2 of its 3,236 um2 and keeps the 1.3
+cells at 61%. Along the column the channel to the delay SRAM column keeps its
 27.73 um between the halos, and M4 and M6 give 2,122 and 1,591 tracks across
 it for the 3 x 64 read data.
 
-The macros add 3 x 8.36 x 5.6 = 140.5 um2, 0.88% of the core, so the
-starting utilization is 65.9% instead of 65.03%. The layout must still end
-below 75%.
+The outline is release 1.4's, fixed at a die of 59.144 x 295.720 um and a
+core of 54.810 x 291.330 um. The layout flow keeps deriving it from the
+frozen 10,384 um2 at 65%, and that setting must not take the larger macros,
+because 140.5 um2 more would give a die of about 17,720 um2, over the
+17,520 um2 limit. The macros add 3 x 8.36 x 5.6 = 140.5 um2, 0.88% of the
+core, so the starting utilization is 65.9% instead of 65.03%. The layout must
+still end below 75%. Scan chain 8 on ``ring_clk`` grows by the 36 flops of
+the four new delay registers and the wider page fields.
 
 The tap SRAMs get the grid of release 1.4: M5 straps on a 1.08 um pitch and
 M6 straps on a 2.7 um pitch of each net over each macro, cut down to its M4
-supply pins and up to the M7 straps. The 128-word macro has 45 supply pin
-stripes of each net against 19, so its current spreads over more vias. The
+supply pins and up to the M7 straps. The 128-word macro's LEF has 45 VDD
+pin stripes on M4 against 19, so its current spreads over more vias. The
 M7 straps keep their pitch of 9.6 um and their offset, the tap column keeps
 its strap at core x 1.0 um, and the chip's M8 straps meet them at the same
 84 VDD and 78 VSS points.
@@ -1036,16 +1071,21 @@ Power while streaming
 ~~~~~~~~~~~~~~~~~~~~~
 
 The goal of release 2.0 is judged while samples stream: from the first
-cycle of the workload in which a page is active and the delay line runs
-(18.973 us, core cycle 21,342, once the first swap has taken effect) to the
-end of the workload (23.498 us). The workload's packets and samples are
-those of release 1.5, so the figures compare, and the run record gives the
-whole workload's figure beside it. Release 1.5 draws 62.0 mW a copy in
-nearly the same window, and the goal is 64.0 mW. The tap SRAMs have the same
-Liberty power as before, and the added logic is on the ring side (four more
-delay registers and wider page fields, about 50 flops on a gated
-``ring_clk``), so we expect about 62 mW. The drop is judged at the streaming
-power, with 1.44 mW for each tap SRAM (the 1.2 mW of the 64-word macro scaled
-by its Liberty area) and 2.0 mW for each delay SRAM. Release 1.5 dropped
-1.18% on VSS at its streaming power, and the 0.7 mW more at the tap column
-should keep 2.0 below 1.3%.
+cycle of the workload in which a page is active and the delay line runs to
+the end of the workload. In the testbench's time that is from 18,973 ns,
+the ``clk`` edge at which the core's ``active_valid`` rises after the first
+swap, to 23,498 ns, where the workload ends. The sign-off configuration
+gives the window in those nanoseconds. The workload's packets and samples
+are those of release 1.5, so the figures compare, and the run record gives
+the whole workload's figure beside it and 1.5's power in the same window.
+Release 1.5 draws 62.0 mW a copy in a window 0.1 us shorter at the start and
+0.6 us at the end (19.1 to 22.9 us), and the goal is 64.0 mW. The tap SRAMs
+have the same Liberty power as before, and the fixed SRAM figure of the
+power analysis rises by 3 x 0.24 = 0.72 mW. The added logic is about 40
+flops on the ring side, on a gated ``ring_clk``, and one more bit in the
+core's page, answer and read address registers on ``clk``, so we expect
+about 62.7 mW. The drop is judged at the streaming power, with 1.44 mW for
+each tap SRAM (the 1.2 mW of the 64-word macro scaled by its Liberty area)
+and 2.0 mW for each delay SRAM. Release 1.5 dropped 1.18% on VSS at its
+streaming power, and the 0.7 mW more at the tap column should keep 2.0 below
+1.3% on each rail.
