@@ -146,7 +146,7 @@ TAP_RAM = fakeregfile_128x64
 # The outline, pins, grid and feed points of release 1.4. The taller tap SRAMs add 140.5 um2, 0.88% of
 # the core, to the 65.03% of the compact plan (specification, Eight-page revision).
 POWER_SOURCES := signoff/$(TOP)_compact.power.toml
-FLOORPLAN_TARGETS := --utilization 0.65 --pin-reference build/flow/floorplan.def
+FLOORPLAN_TARGETS := --utilization 0.65 --starting-utilization 0.659 --pin-reference build/flow/floorplan.def
 UTILIZATION_TARGETS := --starting 65.9 --final-ceiling 75
 LATER_COPIES := twiddle_[iq]
 else

@@ -130,7 +130,7 @@ class Report:
             self.failures += 1
 
 
-def check_outline(report, floorplan, settings, target):
+def check_outline(report, floorplan, settings, target, starting):
     x0, y0, x1, y1 = floorplan.die
     width, height = x1 - x0, y1 - y0
     report.item("die_aspect", abs(height / width - ASPECT) < 1e-3, f"die {width:.3f} x {height:.3f} um, ratio {height / width:.4f}")
@@ -145,8 +145,8 @@ def check_outline(report, floorplan, settings, target):
         width, height = MACRO_SIZES[component["master"]]
         area += width * height
     utilization = area / core_area
-    report.item("starting_utilization", abs(utilization - target) <= UTILIZATION_TOLERANCE,
-                f"{100 * utilization:.2f}% of {core_area:.1f} um2 at the floorplan, planned {100 * target:.1f}%")
+    report.item("starting_utilization", abs(utilization - starting) <= UTILIZATION_TOLERANCE,
+                f"{100 * utilization:.2f}% of {core_area:.1f} um2 at the floorplan, planned {100 * starting:.1f}%")
 
 
 def check_macros(report, design, settings):
@@ -380,6 +380,8 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True, help="cell and macro LEF files")
     parser.add_argument("--final", help="DEF of the finished layout, whose scan chains are checked as well")
     parser.add_argument("--utilization", type=float, default=UTILIZATION, help="planned starting utilization")
+    parser.add_argument("--starting-utilization", type=float,
+                        help="starting utilization where the macros differ from those that set the outline")
     parser.add_argument("--pin-reference", help="DEF whose pin order on every edge the placed design must keep")
     args = parser.parse_args()
     MACRO_SIZES.update(lef_sizes(args.lef))
@@ -397,7 +399,8 @@ def main():
     if unknown:
         sys.exit(f"no LEF size for {sorted(unknown)[:5]}")
     report = Report()
-    check_outline(report, floorplan, settings, args.utilization)
+    check_outline(report, floorplan, settings, args.utilization,
+                  args.starting_utilization if args.starting_utilization is not None else args.utilization)
     check_macros(report, placed, settings)
     check_pins(report, placed)
     if args.pin_reference:
