@@ -75,6 +75,14 @@ steady_power: backend power_sources
 	@signoff run $(STEADY_CONFIG) --only power,ir --out build/signoff/$(notdir $(basename $(STEADY_CONFIG)))
 endif
 
+# Release 1.5 in release 2.0's streaming window
+ifeq ($(REVISION),1.5)
+STREAMING_CONFIG := $(basename $(SIGNOFF_CONFIG)).streaming.toml
+.PHONY: streaming_power
+streaming_power: backend power_sources
+	@signoff run $(STREAMING_CONFIG) --only power,ir --out build/signoff/$(notdir $(basename $(STREAMING_CONFIG)))
+endif
+
 ifneq ($(filter 1.4 1.5 2.0,$(REVISION)),)
 # Power of the layout's sign-off run by unit and by kind. The clock-pin run reads the libraries,
 # database, parasitics and activity that the sign-off's power analysis read.
