@@ -400,7 +400,7 @@ bench_sim:
 
 # The same runs with the shadow history check bound into the testbench. It looks inside the
 # design, so it stays out of design.json and out of sign-off's runs on the netlist.
-SHADOW_CHECK := tb/shadow_hold_check.sv
+SHADOW_CHECK := $(TB_DIR)/shadow_hold_check.sv
 shadow_hold:
 	@mkdir -p $(SIM)/shadow_hold
 	@$(foreach run,$(shell python3 scripts/design_sources.py $(DESIGN) runs), \
@@ -413,7 +413,7 @@ shadow_hold:
 
 ring_chain:
 	@mkdir -p $(SIM)
-	@$(call simulate,ring_chain_tb,tb/convolver_tb_pkg.sv $(RTL_FILES) $(SIM_MODELS) tb/ring_chain_tb.sv,\
+	@$(call simulate,ring_chain_tb,$(TB_DIR)/convolver_tb_pkg.sv $(RTL_FILES) $(SIM_MODELS) $(TB_DIR)/ring_chain_tb.sv,\
 		$(CELL_MODELS),,$(SIM)/ring_chain.log) && echo "ring chain test passed"
 
 # The project's own checks of the finished layout, beside the sign-off command's
