@@ -23,7 +23,7 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # The SRAM macros have a typical view only, so they get a 10% derate at every corner
-set typical_only_macros [get_lib_cells {*/fakeram_256x64 */fakeregfile_64x64}]
+set typical_only_macros [get_lib_cells {*/fakeram_256x64 */fakeregfile_*x64}]
 set_timing_derate -early 0.90 -cell_delay $typical_only_macros
 set_timing_derate -late 1.10 -cell_delay $typical_only_macros
 
