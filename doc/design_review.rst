@@ -16,7 +16,11 @@ first layout run by a reviewer who had only the requirements and that
 section, and DR-25 to DR-30 are its findings. Revision 1.5, which gates the
 SRAM clocks, was reviewed before its layout by a reviewer who had only the
 requirements and the changed sections of the specification, and DR-31 to
-DR-39 are its findings. The table keeps each finding
+DR-39 are its findings. Revision 2.0, with eight tap pages, was reviewed
+before its layout and its own testbench by a reviewer who had only the
+requirements, the changed sections of the specification and the interface,
+and DR-40 to DR-54 are its findings (a first reading, whose report was cut
+short after three findings, made DR-43, DR-45 and DR-46 too). The table keeps each finding
 with the fix now in the specification and the test or run that covers it.
 Bench runs are named by their ``+test`` argument, and layout runs by their
 name in ``runs/runs.csv``.
@@ -443,3 +447,137 @@ and held.
        domain's synchronized reset, and the plan says so.
      - The sign-off's crossings check on ``low_power_b``, and the reset
        sweep on revision 1.5.
+   * - DR-40
+     - moderate
+     - The plan said that all eight pages are locked exactly while
+       ``recovering`` is set, but after a core reset the locks are set from
+       E1 and ``recovering`` only from E3, so a read at E1 or E2 shows all
+       locks with ``recovering`` low.
+     - The interface now says that the locks are set from E1 and that
+       firmware takes recovery from ``recovering``.
+     - ``review``: PAGES and STATUS read in every ring cycle from E1 to the
+       answer of the own query.
+   * - DR-41
+     - moderate
+     - Reading PAGES, STATUS and PAGES until the PAGES words agree does not
+       give a consistent view, because a whole reset and recovery fits
+       between two reads and can leave PAGES as it was.
+     - The rule also compares the fields that STATUS shares with PAGES and
+       ``recovering`` with all eight locks, and takes a newly set bit 15 as a
+       core reset whatever the words show.
+     - ``review``: the three reads with a core reset, a ring reset and an
+       answer between them. ``pages``: STATUS and PAGES read back to back
+       across each of ten answers.
+   * - DR-42
+     - moderate
+     - Step 5 of the swap sequence (``active_page`` = n and ``request`` low)
+       accepts a slice that lost its page in a core reset when n is 0, and
+       waits for ever after a ring reset that cancelled the swap.
+     - Step 5 also needs ``active_valid``, and a reset shown in STATUS sends
+       firmware back to step 1 on that slice.
+     - ``review``: a swap from 7 to 0 with a core reset between steps 4 and
+       5, and a swap with a ring reset between steps 2 and 4.
+   * - DR-43
+     - moderate
+     - The plan did not say which tap write registers take a ring reset. If
+       the page and band took it and the write enable did not, a tap could
+       be written into the active page, which a ring reset leaves in use.
+     - The page, band, field and staged tap are one clock-gated group
+       without a reset, and only the write enable takes the ring reset, so a
+       tap is written whole at its own address or not at all. A tap write
+       taken one edge before the reset starts is written at its first edge.
+       The next page and the answer keep their held groups with three bits.
+     - ``pages``: ring resets meeting the last word and the idle cycle of a
+       tap write to page 7, band 15, tap 7, with every output compared with
+       the model. The sign-off's equivalence and rtl checks hold the RTL's
+       registers and their resets.
+   * - DR-44
+     - moderate
+     - The expected power left out the 0.72 mW more that the power analysis
+       adds for the larger tap SRAMs, and 1.5's 62.0 mW was measured in a
+       different window.
+     - The plan expects about 62.7 mW, gives the window in the testbench's
+       time (18,973 to 23,498 ns) and compares with 1.5 in the same window.
+     - ``make low_power_target TARGET=streaming_power``: 1.5 draws 61.7 mW in
+       2.0's window. The sign-off of 2.0 (run record).
+   * - DR-45
+     - moderate
+     - If the frozen area of the outline took the larger macros, the die
+       would grow to about 17,720 um2, over the limit and out of the slot of
+       a 1.4 copy.
+     - The die and core are fixed at release 1.4's, the setting stays at
+       10,384 um2 and 65%, and the starting utilization of 65.9% is checked
+       on its own.
+     - ``pins_match`` (outline, pins and M7 straps equal to 1.4's) and
+       ``check_utilization`` on the 2.0 layout.
+   * - DR-46
+     - moderate
+     - The plan assumed that the tap SRAM read paths keep their timing,
+       but word 2 moves 16.8 um south, beside the inverse FFT and below the
+       FIR, with its read gate on another leaf of the tree.
+     - The specification gives each macro's place and leaves the read
+       paths, the gate's hold and the inputs' hold to the sign-off. The run
+       record gives each tap SRAM's worst paths.
+     - The sign-off of 2.0 at SS and FF, and its paths by unit (run
+       record).
+   * - DR-47
+     - minor
+     - A query's page bits, which the interface calls ignored, show in
+       ``pending_page`` as in revision 1.1, and the plan did not say whether
+       they lock a page.
+     - A query loads its page bits into ``pending_page`` and locks nothing.
+     - ``review``: a query with argument 0x87, then a tap write and a delay
+       write to page 7 while it is outstanding.
+   * - DR-48
+     - minor
+     - After a core reset the ring side's view is page 0 without
+       ``active_valid``, and the rules on the active page did not say that
+       page 0 is then neither locked nor refused.
+     - The lock and the refusal name the active page only while
+       ``active_valid`` is high.
+     - ``review``: a core reset, then a swap to page 0.
+   * - DR-49
+     - minor
+     - Firmware for revision 1.1 that sets the ignored bits names pages 4 to
+       7 without meaning to: its tap writes land on page p + 4 and its swaps
+       are refused. Revision 1.1's locked testbench sets swap argument bits
+       6:2 at random, so its runs fail on revision 2.0.
+     - The outcomes are stated in the interface. A page-mode register that
+       keeps four pages after each ring reset was not taken, because 2.0
+       firmware that missed a ring reset would then write its taps into the
+       wrong page without a refusal.
+     - ``review``: the 1.1 sequence with every ignored bit set. ``make
+       eight_pages_compatibility``: each run of the locked testbench is
+       listed with its reason.
+   * - DR-50
+     - minor
+     - Scan shift opens the SRAM gates with random enables and addresses, so
+       the taps are lost, and the plan did not say so or give the chain
+       lengths.
+     - The specification says that firmware reloads the pages after scan,
+       as in 1.5.
+     - ``scan_shift`` on the 2.0 layout (chain lengths in the run record).
+   * - DR-51
+     - minor
+     - The column's gap, bottom and span did not add up between the
+       sections.
+     - The specification gives each tap SRAM's place in 1.4 and 2.0.
+     - ``check_floorplan_final`` on the 2.0 layout.
+   * - DR-52
+     - minor
+     - The supply stripes of the new macro and the drop of both rails were
+       not backed by a figure.
+     - The macro's LEF has 45 VDD stripes on M4 against 19, and the drop is
+       given for each rail.
+     - The sign-off's drop of 2.0 on both rails (run record).
+   * - DR-53
+     - minor
+     - The ring time to load a page left out the idle cycle after each
+       packet.
+     - 7,168 ring cycles, about 72 us for a page on sixteen slices.
+     - None needed.
+   * - DR-54
+     - minor
+     - "A committed swap always completes" holds only for a ring reset.
+     - Pages and swaps now says that a core reset drops it.
+     - ``page_resets``: a core reset with a swap to page 5 committed.
