@@ -79,6 +79,22 @@ subband_convolver_eco,setup_slack_ns,0.029715
 subband_convolver_eco,synth_cells,41714
 subband_convolver_eco,timed_endpoints,41722
 subband_convolver_eco,wire_length_um,224787
+subband_convolver_eight_pages,bench_cycles,26433
+subband_convolver_eight_pages,bench_output_samples_per_cycle,1
+subband_convolver_eight_pages,bench_pipeline_stages,33
+subband_convolver_eight_pages,cell_area_um2,7610.7
+subband_convolver_eight_pages,core_area_um2,15967.8
+subband_convolver_eight_pages,die_area_um2,17490.1
+subband_convolver_eight_pages,excepted_endpoints,116
+subband_convolver_eight_pages,exceptions,9
+subband_convolver_eight_pages,hold_slack_ns,0.015321
+subband_convolver_eight_pages,max_delays_ns,10.889
+subband_convolver_eight_pages,period_ns,0.889
+subband_convolver_eight_pages,power_mw,62.3215
+subband_convolver_eight_pages,setup_slack_ns,0.027091
+subband_convolver_eight_pages,synth_cells,41774
+subband_convolver_eight_pages,timed_endpoints,41878
+subband_convolver_eight_pages,wire_length_um,220915
 subband_convolver_low_power,bench_cycles,26433
 subband_convolver_low_power,bench_output_samples_per_cycle,1
 subband_convolver_low_power,bench_pipeline_stages,33

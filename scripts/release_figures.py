@@ -161,7 +161,8 @@ def figures(releases):
                    ["release", "rail", "block (mV)", "block (%)", "chip's share (%)", "chip's share (mV)"], rows)
 
     # Power
-    lines.append("Power of one copy on the testbench's workload, in mW. The SRAMs, the registers, the clock "
+    lines.append("Power of one copy in the window of each release's sign-off, in mW: the testbench's whole workload up "
+                 "to 1.5, and from 2.0 on the part of it in which samples stream. The SRAMs, the registers, the clock "
                  "network and the combinational logic add up to the total. Leakage is part of those four and is shown on its own.")
     lines.append("")
     header = ["power (mW)", *(release["label"] for release in releases)]
