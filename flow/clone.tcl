@@ -7,7 +7,7 @@ source $build_dir/instances.tcl
 read_cell_views
 load_stage place
 
-set most_loads 32
+set most_loads [expr {[info exists clone_most_loads] ? $clone_most_loads : 32}]
 set block [ord::get_db_block]
 
 # Loads are counted as the leaf pins behind any buffers and inverters, each with the parity of
