@@ -18,7 +18,8 @@ Revisions
 
 Three revisions of the block, a speed grade of the second, release 1.3,
 which adds supply straps to both 1.1 and the grade, release 1.4, a compact
-layout of the second, and release 1.5, which is revision 1.5 on the compact
+layout of the second, release 1.5, which is revision 1.5 on the compact
+layout, and release 2.0, revision 2.0 with eight tap pages on the compact
 layout, are handed over.
 Revision 1.0 is the first release. Revision 1.1 is an ECO on its routed
 layout that changes what a core reset does to the page swap handshake
@@ -119,6 +120,42 @@ chip:
 - Each copy draws 36.7 mW on the workload against 56.5 mW, but the saving
   is smaller while samples stream, and the SRAM clocks of all copies start on
   the same strobe (Power).
+
+Release 2.0 is revision 2.0 on the compact floorplan of 1.4. Revision 2.0
+is revision 1.5 with eight tap pages instead of four, in three 128-word tap
+SRAMs (specification, Eight-page revision). Nothing changes for the chip at
+the pins or the outline: ``pins_match`` compares its abstract with 1.4's
+(outline, pins shape for shape, M7 straps), the drop analysis uses 1.4's
+feed points, and the clocks, port budgets, latency in cycles, resets and
+scan are those of 1.5. A chip floorplan for 1.4 or 1.5 takes 2.0 unchanged.
+For the chip two things differ from 1.5:
+
+- The port timing of its views differs from 1.5's within the same budgets
+  (tables Inputs and Outputs of both builds). The largest change is the
+  frame strobe at SS, whose setup at the pin is 76 ps shorter and whose
+  hold 65 ps longer, so its margins within the budget move from +166.6 and
+  +151.9 ps to +238.8 and +90.9 ps. A chip closed against 1.5's views must
+  check its ports again with 2.0's.
+- Its power is judged while samples stream, where it draws 0.6 mW more
+  than 1.5 in the same window (Power).
+
+For firmware, revision 2.0 changes these (interface, Revision 2.0):
+
+- Page bit 2 travels in bits that revision 1.1 ignores: argument bit 0 of a
+  tap write and argument bit 2 of a swap. DELAY 4 to 7 are at 0x08 to 0x0B,
+  the new PAGES register at 0x03 holds the whole page view, and CONFIG bits
+  7:4 give the page count (8, and 0 on revision 1.1, which has four).
+- Firmware for 1.1 that writes zero to every ignored bit runs unchanged on
+  pages 0 to 3. Firmware that sets them names pages 4 to 7. Revision 1.1's
+  own testbench sets the swap's ignored bits at random, and its runs fail on
+  2.0 for that reason and for CONFIG (``make eight_pages_compatibility``
+  lists each run with its reason).
+- STATUS keeps its layout with the low bits of each page field. Firmware
+  takes the page view from PAGES, and where it needs STATUS in the same view
+  it reads PAGES, STATUS and PAGES and compares them as the interface says.
+  Step 5 of the swap sequence waits for ``active_valid`` as well.
+- After a core reset, firmware reloads the page of the last tap write, and
+  after scan every page.
 
 The figures of every build are at the end.
 
@@ -617,3 +654,8 @@ Release 1.5, low power
 ~~~~~~~~~~~~~~~~~~~~~~
 
 .. include:: handoff_figures_1.5.rst
+
+Release 2.0, eight pages
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. include:: handoff_figures_2.0.rst
