@@ -435,6 +435,19 @@ check_clock_tree: $(BUILD)/finish.odb $(BUILD)/views/$(TOP).spef
 	if [ -s $(REPORTS)/check_clock_tree.rpt ]; then cat $(REPORTS)/check_clock_tree.rpt; else tail -20 $(BUILD)/check_clock_tree.log; fi; \
 	exit $$status
 
+# SRAM read paths at SS and SRAM inputs and clock gates at FF, for the run records, each corner in a
+# session of its own
+.PHONY: sram_paths
+sram_paths: $(BUILD)/finish.odb $(BUILD)/views/$(TOP).spef
+	@mkdir -p $(REPORTS)
+	@for corner in SS FF; do \
+		CORNER=$$corner DEF=$(BUILD)/finish.def SPEF=$(BUILD)/views/$(TOP).spef SDC=$(FUNC_SDC) \
+		openroad -no_init -no_splash -threads $(THREADS) -exit scripts/sram_paths.tcl > $(BUILD)/sram_paths_$$corner.log 2>&1 \
+		|| { tail -5 $(BUILD)/sram_paths_$$corner.log; exit 1; }; \
+		grep -E "^(tap|delay) SRAM" $(BUILD)/sram_paths_$$corner.log | sed "s/^/$$corner  /"; done > $(REPORTS)/sram_paths.rpt
+	@cat $(REPORTS)/sram_paths.rpt; [ $$(grep -c " ps at " $(REPORTS)/sram_paths.rpt) -eq 23 ] \
+		|| { echo "sram_paths: expected 23 paths"; exit 1; }
+
 check_fanout: $(BUILD)/views/$(TOP).v
 	@mkdir -p $(REPORTS)
 	python3 scripts/check_fanout.py --netlist $(ROUTED_NETLIST) --lef $(FLOORPLAN_LEFS) \
