@@ -136,7 +136,7 @@ For the chip two things differ from 1.5:
   hold 65 ps longer, so its margins within the budget move from +166.6 and
   +151.9 ps to +238.8 and +90.9 ps. A chip closed against 1.5's views must
   check its ports again with 2.0's.
-- Its power is judged while samples stream, where it draws 0.6 mW more
+- Its power is judged while samples stream, where it draws 1.2 mW more
   than 1.5 in the same window (Power).
 
 For firmware, revision 2.0 changes these (interface, Revision 2.0):
@@ -543,7 +543,17 @@ release         workload streaming drop VDD / VSS,     drop VDD / VSS,
 =============== ======== ========= =================== ===================
 1.4, compact    56.5 mW  72.4 mW   7.75 / 7.96 mV      7.79 / 8.00 mV
 1.5, low power  36.7 mW  62.0 mW   3.42 / 5.50 mV      7.35 / 8.27 mV
+2.0, 8 pages    37.7 mW  62.9 mW   3.69 / 5.68 mV      5.47 / 8.31 mV
 =============== ======== ========= =================== ===================
+
+Release 2.0 is signed off on its streaming window, from the first active
+page at 18.973 us to the end of the workload at 23.498 us (run
+``eight_pages_d``; the whole workload with ``make eight_pages_target
+TARGET=workload_power``). In that window 1.5 draws 61.7 mW and drops
+7.35 / 8.18 mV (``make low_power_target TARGET=streaming_power``), so 2.0
+adds 1.2 mW a copy, 0.7 mW of it the larger tap SRAMs' fixed figure.
+Sixteen streaming copies of 2.0 draw 1,006.5 mW, and the drop of 8.31 mV
+(1.19%) leaves the chip 1.81% (12.7 mV) of a rail.
 
 For 1.5 the chip should plan its grid on the streaming figures, 62.0 mW and
 8.27 mV (1.18%) a copy, which leave the chip 1.82% (12.7 mV) of a rail, and

@@ -28,3 +28,7 @@ release_1.4,db1ba52,release,25.6,0,16.2,0,0,7611,make signoff from a clean clone
 low_power_a,d0e430b,sign-off,23.0,0,14.1,0,0,7569,revision 1.5 with the ten SRAM clock gates on the compact floorplan; SIGNOFF PASS 28 passed with --record; 36.8 mW on the workload (1.4: 56.5); 62.1 mW streaming (1.4: 72.4); IR drop 0.80% VSS and 0.58% VDD; scan input hold 15.6 ps; 15 of 15 project checks passed; die 17490 um2
 low_power_b,e658b4f,sign-off,27.5,0,15.1,0,0,7597,leaf slew of 1.4 (cts_leaf_slew 35.7): clk insertion 183.9 ps at SS against 211.2 in low_power_a and 184.9 in 1.4; SIGNOFF PASS 28 passed with --record; 36.7 mW on the workload; 62.0 mW streaming; IR drop 0.79% VSS and 0.49% VDD; scan input hold 19.1 ps; 15 of 15 project checks passed; the release layout
 release_1.5,184fd1e,release,27.5,0,15.1,0,0,7597,make signoff from a clean clone: 1.0 PASS 29 and 0 of 9 checks failed; 1.1 PASS 30 and 0 of 12; 1.2 PASS 29 and 0 of 13; 1.3 PASS 30 and 0 of 13; 1.3 at 1.25 GHz PASS 30 and 0 of 13; 1.4 PASS 29 and 0 of 12; 1.5 PASS 29 and 0 of 15; 153 min; --release on 1.5 SIGNOFF PASS 29 in 17 min; 36.7 mW; every finish.def equal to its record
+eight_pages_a,8e6f628,sign-off,26.5,0,14.2,0,0,7610,revision 2.0 (eight tap pages in fakeregfile_128x64) on the compact floorplan with the tap column re-placed; timing and layout checks PASS 7 (slack electrical clocks placement macros grid routing); pins_match and equivalence pass; floorplan check held the starting utilization to 65% and failed (65.97%); die 17490 um2
+eight_pages_b,fec635a,sign-off,26.5,0,14.2,0,0,7610,whole sign-off with 2.0's testbench: 27 passed; failed sdc (the 10% derate of typical-only SRAM views did not cover fakeregfile_128x64) and record; 62.4 mW streaming
+eight_pages_c,73fae28,sign-off,27.1,0,15.3,0,0,7611,derate on both register files: SIGNOFF PASS 28 with --record; 62.3 mW streaming; IR drop 1.21% VSS and 0.78% VDD; scan input hold 20.0 ps; 2 of 16 project checks failed (check_fanout: u_fir.operand_q[0][0] 34 loads after repair; handoff_figures not yet committed)
+eight_pages_d,c2fe23f,sign-off,27.8,0,12.7,0,0,,cloning above 30 loads (369 copies): flop fanout 30; slack electrical clocks PASS; 62.9 mW streaming and 37.7 mW on the whole workload; IR drop 1.19% VSS and 0.78% VDD streaming; the release layout
