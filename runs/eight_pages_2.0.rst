@@ -198,3 +198,32 @@ Open
   two listed reasons.
 - The per-unit paths are on estimated parasitics. The SRAM views are
   typical-only, so the SRAM paths, the power and the drop are estimates.
+
+Release run
+-----------
+
+``make signoff`` in a clean clone of commit ``f80b77b`` with ``build/``
+empty, on 8 threads (run ``release_2.0_attempt``), built all eight layouts
+in 16 minutes and took 166 minutes in all. Every ``finish.def`` of 1.0 to
+1.5 equals its recorded hash, and 2.0's is ``5ee1a3d75df2497e``, the same as
+``eight_pages_d``. All eight whole sign-offs passed, 2.0's with::
+
+  2.0: figures: ... power_mw=62.903 period_ns=0.889 setup_slack_ns=0.027827 hold_slack_ns=0.012748 ...
+  2.0: SIGNOFF PASS subband_convolver_eight_pages: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  release figures: doc/release_figures.rst equals the sign-off runs
+
+The project checks of 1.0 to 1.5 passed (0 of 9, 12, 13, 13, 13, 12 and 15
+failed), but one of 2.0's failed, so the run ended with "a release failed"::
+
+  FAIL  equivalence_final (20 s)
+        rtl: the candidate's text is not read: line 136504: u_fft_forward.index_3[1]$_DFF_P__clone1_q:
+        an implicit name with a dot: Yosys reads it as a name of the module
+
+The cloning at 30 loads made a copy of ``u_fft_forward.index_3[1]`` that no
+earlier layout had. The routed netlist writes its net escaped
+(``\u_fft_forward.index_3[1]$_DFF_P__clone1_q``), but the folded netlist
+that the check writes for the equivalence jobs loses the escape of that
+name, so the checker cannot read it. ``eight_pages_c``, before the change,
+passed this check with 82,317 points. The other fifteen checks of 2.0
+passed. Release 2.0 is therefore not tagged, and ``--release`` was left to
+the next run, after the folding keeps the escape of such names.
