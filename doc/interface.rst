@@ -62,8 +62,9 @@ sets the block phase, and the sample in the next cycle is the first of a
 block. Every later strobe must come a multiple of 16 cycles after it. Such a
 strobe commits an armed swap, and does nothing otherwise. A strobe off that
 grid is ignored and sets the strobe error bit, which the next page answer
-reports. The chip's timing block issues the strobe on firmware command, after
-firmware has read ``armed`` from every slice.
+reports unless a core reset clears it first. The chip's timing block issues
+the strobe on firmware command, after firmware has read ``armed`` from every
+slice.
 
 Register ring
 -------------
@@ -116,7 +117,9 @@ A slice treats a packet by its header:
   never broadcast: a broadcast read is forwarded unchanged and taken by none.
 - Hop count zero: taken by this slice. A write, tap write or swap is consumed
   (not forwarded). A read is forwarded as its reply: the header with the reply
-  flag set, and word 1 replaced by the register's value.
+  flag set, and word 1 replaced by the value that the register holds in the
+  ring cycle in which word 1 arrives. A change at the edge that ends that
+  cycle shows only in a later read.
 - Hop count above zero: forwarded with the count decreased by one.
 
 So a packet for slice ``s`` (counted from the ring's input) carries hop count
@@ -128,9 +131,10 @@ opcode. A run of the wrong length is discarded: nothing in it is taken, even
 if it was addressed to this slice, and the sticky framing error bit is set.
 A read of the wrong length addressed to this slice still leaves as a reply of
 the same length with word 1 replaced, since it is forwarded word by word
-before its length is known, and it has no other effect. A write, tap write or
-swap takes effect at the clock edge that ends the first idle cycle after its
-last word, so a read sent after one idle cycle already sees it.
+before its length is known. It sets the framing error bit like any run of
+the wrong length, and has no other effect. A write, tap write or swap takes
+effect at the clock edge that ends the first idle cycle after its last word,
+so a read sent after one idle cycle already sees it.
 
 Registers
 ---------
@@ -139,7 +143,8 @@ Registers
 address  register    type  contents
 ======== =========== ===== ==================================================
 0x00     STATUS      RO    see below
-0x01     CLEAR       W     write 1 to a sticky bit position to clear it
+0x01     CLEAR       W     write 1 to a sticky bit position to clear it;
+                           reads as zero
 0x02     CONFIG      RO    bits 2:0 = ``OWN_TAPS``
 0x04+p   DELAY p     RW    bits 6:0 = bulk delay D of page p, bit 15 = valid
                            (read only, set by a write, cleared by ring reset)
@@ -176,12 +181,12 @@ the answer to its own query (specification, Resets alone). Bits 12 to 14 keep
 their values through a core reset. Two bits can lag behind the others there.
 ``pending_page`` changes one edge later if ``request`` was high when the
 reset was taken. ``armed`` crosses on its own synchronizer and can read 1
-beside ``recovering`` for up to two ``ring_clk`` cycles, and for as long as
-``clk`` is stopped if it stops before ``rst_n`` falls. In revision 1.0 a core
-reset changes no ring register. STATUS keeps its old view, ``armed`` falls,
-and bit 15 is set only by the next answer. Once the answer to the own query
-arrives, ``request`` and ``recovering`` fall and ``locked`` shows only the
-active page.
+beside ``recovering`` for up to two ``ring_clk`` cycles, for as long as
+``clk`` is stopped if it stops before ``rst_n`` falls, and at power-up until
+``clk`` runs. In revision 1.0 a core reset changes no ring register. STATUS
+keeps its old view, ``armed`` falls, and bit 15 is set only by the next
+answer. Once the answer to the own query arrives, ``request`` and
+``recovering`` fall and ``locked`` shows only the active page.
 
 The core's sticky bits (14 and 15) arrive with each answer and are ORed into
 the status. The core sets its core reset bit on every core reset, so the
@@ -247,8 +252,17 @@ first ring cycle after a ring reset                  the slice raises its own qu
                                                      ``ring_in_valid`` has been low
 swap packet in the first cycles after a ring reset   refused (recovering), sticky refused bit
 CLEAR write in the cycle an answer sets bit 14 or 15 the bit stays set
+tap write, delay write or swap packet that takes     judged by the locks and ``request`` as they were before that
+effect at the ``ring_clk`` edge that takes an answer edge
+off-grid strobe that the core sees at the edge at    the strobe error goes out with the following answer
+which it loads an answer
+on-grid strobe at the edge at which the core sees    the swap is committed and completes without acknowledge
+``request`` fall while armed
+tap write whose taking edge meets the start of a     written whole at its own address or not at all
+ring reset                                           (specification, Resets alone)
+tap write taken one edge before a ring reset starts  written into the SRAM at the first edge of the reset
 two packets without an idle cycle between            one run of the wrong length, discarded with a framing error
-STATUS read while ``armed`` changes                  the value synchronized when the reply's data word passes
+STATUS read while ``armed`` changes                  the synchronized value of the cycle in which word 1 arrives
 tap SRAM write and read on one address               cannot happen: writes go to unlocked pages, reads to the active
                                                      one
 ==================================================== ==============================================================
@@ -419,10 +433,10 @@ way.
 Reading a consistent view
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The data word of a read reply is the register's value at one ``ring_clk``
-edge, the one at which the word passes the slice. An answer from the core
-changes ``active_page``, ``active_valid``, ``request``, ``recovering`` and
-``locked`` at one edge, so each register is consistent in itself. Two reads
+The data word of a read reply is the register's value in one ring cycle
+(Addressing and forwarding). An answer from the core changes
+``active_page``, ``active_valid``, ``request``, ``recovering`` and ``locked``
+at one edge, so each register is consistent in itself. Two reads
 are two packets, and an answer can arrive between them. A STATUS read before
 the answer and a PAGES read after it then disagree, and the later one is the
 newer view. Firmware for revision 2.0 therefore takes every page field from
@@ -487,16 +501,11 @@ swap or tap write with an ignored bit set to one     that bit is ignored; a tap 
 write to DELAY 7 (0x0B)                              written unless page 7 is locked
 read or write at 0x0C and above                      reads zero, write ignored, no refusal
 write to STATUS, CONFIG or PAGES                     ignored, no refusal
-STATUS or PAGES read at the edge of an answer        the value before or after the answer, each word whole
+STATUS or PAGES read at the edge of an answer        each word whole, from before the answer if its edge ends the
+                                                     cycle in which word 1 arrives
 query with page bits set (for example 0x87)          taken; ``pending_page`` shows 7, no page is locked by it
 swap to page 0 after a core reset                    taken if DELAY 0 is valid: no page is active, so page 0 is
                                                      neither locked nor the active page
-tap write whose taking edge meets the start of a     the page, band, field and data registers load together without
-ring reset                                           a reset, and only the write enable takes the reset, so the tap
-                                                     is written whole at its own address or not at all
-tap write taken one edge before a ring reset starts  written into the SRAM at the first edge of the reset
-tap SRAM write and read on one address               cannot happen: writes go to unlocked pages, reads to the active
-                                                     one
 ==================================================== ==============================================================
 
 Resets

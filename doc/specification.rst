@@ -117,9 +117,9 @@ A slowly varying input gives ``u`` of about ``2x``, one bit of headroom
 below full scale.
 
 The analysis filter and the forward FFT never saturate. With 12-bit inputs
-``|u| <= 4174`` (twice the largest branch sum of coefficient magnitudes,
-2087), the butterflies keep that bound, and the twiddle multiply raises it by
-at most the square root of 2, to 5,904. Every value stays below 8,191, so the
+``|u| <= 4274`` (twice the largest branch sum of coefficient magnitudes,
+2137), the butterflies keep that bound, and the twiddle multiply raises it by
+at most the square root of 2, to 6,044. Every value stays below 8,191, so the
 RTL implements these rounding points without the clamp, and the model's
 ``sat`` has no effect there. Only the FIR, the inverse FFT and the synthesis
 filter can saturate.
@@ -370,8 +370,8 @@ arrives, it also commits the swap, with block 0 as the marked block.
 Later strobes must come a multiple of 16 cycles after the first one, which
 keeps all sixteen slices on one block phase even after a slice is reset
 alone. A strobe off that grid is ignored and sets the sticky strobe error bit
-(reported with the next page answer). A strobe in the cycle before ``x[16m]``
-marks block ``m``.
+(reported with the next page answer, unless a core reset clears it first).
+A strobe in the cycle before ``x[16m]`` marks block ``m``.
 
 Pages and swaps
 ---------------
@@ -390,7 +390,13 @@ side (``ring_clk``) and the core (``clk``):
    ``request`` with the next page and its delay, both held stable while
    ``request`` is high. The core synchronizes ``request`` (two flops), takes
    the page and delay when it sees ``request`` high for a new handshake, and
-   sets ``armed``.
+   sets ``armed``. The ring side raises ``request`` at the ``ring_clk`` edge
+   after the one at which the swap packet takes effect (later while it still
+   sees the last answer's ``acknowledge``). The core sets ``armed`` at the
+   fourth ``clk`` edge after ``request`` rises (two synchronizer flops, the
+   take, then ``armed``) and drops an armed swap at the third ``clk`` edge
+   after ``request`` falls, each one edge later if ``request`` changes within
+   the setup time of the first flop.
 2. ``armed`` is synchronized into the ring domain and can be read in the
    status register at any time. Firmware reads ``armed`` from all sixteen
    slices and then has the timing block issue a frame strobe to all of them.
@@ -425,7 +431,8 @@ Rules at the edges of the handshake:
 - A request that falls while the core is armed and before a strobe (ring
   reset) cancels the swap. A request that falls after the strobe has
   committed the swap cancels nothing. The core then completes the swap
-  without raising ``acknowledge`` for the lost request.
+  without loading its answer or raising ``acknowledge``, so its sticky bits
+  go out with the next answer.
 - The core takes a new request only once it is idle and has seen ``request``
   low since its last answer or its reset. A query that the ring side sends
   after a ring reset while a committed swap is running is therefore answered
@@ -525,10 +532,10 @@ side sees a core reset.
 
 Core reset alone (``rst_n``):
   The core drops its active page (taps read as zero, tap read enable low),
-  drops ``armed`` and ``acknowledge``, sets its sticky core reset bit, and
-  holds the output at zero with ``out_valid`` low until the next strobe and
-  flush. ``in_valid``, the samples and the strobe are ignored while in
-  reset. A strobe in the first cycle after the reset ends is taken as the
+  drops ``armed`` and ``acknowledge``, sets its sticky core reset bit,
+  clears a strobe error that it has not yet reported, and holds the output
+  at zero with ``out_valid`` low until the next strobe and flush.
+  ``in_valid``, the samples and the strobe are ignored while in reset. A strobe in the first cycle after the reset ends is taken as the
   first strobe. The answer register keeps its value.
 
   The ring side drops the handshake when it sees the core reset. It keeps
@@ -603,6 +610,13 @@ Ring reset alone (``ring_rst_n``):
   has seen ``ring_in_valid`` low, locks all four pages (eight in revision 2.0), and sends a query by
   itself. The answer unlocks the free pages.
 
+  The tap write's page, band and field and the staged tap have no reset,
+  and only the write enable takes the ring reset. So a ring reset at the
+  edge that takes a tap write lets the tap be written whole at its own
+  address or not at all, and a tap write taken one edge before a ring reset
+  starts is written into the SRAM at the first edge of the reset, since the
+  SRAM samples the write enable before the reset clears it.
+
 Clock domains and crossings
 ---------------------------
 
@@ -627,6 +641,16 @@ tap SRAM                ring to core     page lock and read enable
 
 The timing constraints bound every crossing path to one ``ring_clk`` period
 with a maximum delay and no hold check.
+
+The tap SRAM is written only on pages that the core does not read until a
+handshake has passed. Every other crossing is a level that passes at least
+two flops, and the data that goes with it is loaded before the level rises
+and held while it is high. So the function holds at any ratio of the two
+clock periods, as long as every crossing path stays within its bound of one
+``ring_clk`` period. Timing is signed off at the rated periods only, and
+counts in edges of one clock against events of the other (such as ``R4``,
+or ``armed`` beside ``recovering`` for up to two ``ring_clk`` cycles)
+assume the rated periods.
 
 The ring side's synchronizer on ``rst_n`` asserts asynchronously, so its
 output passes two more ``ring_clk`` flops before the handshake registers take
@@ -998,16 +1022,11 @@ pages. Outside recovery at most two pages are locked, the active one while
 ``active_valid`` is high and the pending one of a swap, and all eight while
 recovering and from E1 of a core reset. A ring reset clears all eight delay
 valid bits. The page fields keep the load groups of revision 1.5, each of
-three bits. The tap write's page, band and field and the staged tap are one
-clock-gated group without a reset, and only the write enable takes the ring
-reset, so a ring reset at the edge that takes a tap write lets the tap be
-written whole at its own address or not at all. A tap write taken one edge
-before a ring reset starts is written into the SRAM at the first edge of
-the reset, since the SRAM samples the write enable before the reset clears
-it. The next page crosses in the group held while ``request`` is high, and
-the answer register holds all three bits of the active page without a
-reset. A core reset in the setup time of E1 can still put a tap at the place
-of the tap write before it (Resets alone), now on any of the eight pages.
+three bits. The next page crosses in the group held while ``request`` is
+high, and the answer register holds all three bits of the active page
+without a reset. A core reset in the setup time of E1 can still put a tap
+at the place of the tap write before it (Resets alone), now on any of the
+eight pages.
 
 A scan test shifts random values through the SRAM wrappers' enable and
 address registers with the gates open, so every tap is lost and firmware
