@@ -238,10 +238,13 @@ query while ``request`` is high                      refused, sticky refused bit
 strobe in the cycle the core arms                    a strobe commits only if ``armed`` was already high while the
                                                      strobe was on the pins; a strobe in the cycle at whose end
                                                      the core arms changes nothing
-on-grid strobe while armed                           commits the swap; it completes whatever the request does
+on-grid strobe while armed                           commits the swap, except at the two edges given in the rows
+                                                     above and below; a committed swap completes whatever the
+                                                     request does
 off-grid strobe while armed                          ignored, strobe error; the swap stays armed
 strobe while a committed swap fills                  changes nothing
-request falls while armed (ring reset)               the swap is cancelled, ``armed`` falls
+request falls while armed (ring reset)               the swap is cancelled, ``armed`` falls, unless a strobe
+                                                     commits it first (below)
 request falls after the strobe (ring reset)          the swap completes, no acknowledge for it
 query after a ring reset during a committed swap     answered after the swap completes, with the new page
 ring reset in the middle of a packet                 nothing of it is taken; the words already forwarded reach the
@@ -254,10 +257,15 @@ swap packet in the first cycles after a ring reset   refused (recovering), stick
 CLEAR write in the cycle an answer sets bit 14 or 15 the bit stays set
 tap write, delay write or swap packet that takes     judged by the locks and ``request`` as they were before that
 effect at the ``ring_clk`` edge that takes an answer edge
-off-grid strobe that the core sees at the edge at    the strobe error goes out with the following answer
-which it loads an answer
-on-grid strobe at the edge at which the core sees    the swap is committed and completes without acknowledge
-``request`` fall while armed
+off-grid strobe sampled at the edge at which the     the strobe error goes out with the following answer
+core loads an answer
+on-grid strobe while armed and ``request`` falls     a strobe sampled at the first or second ``clk`` edge after
+(ring reset)                                         ``request`` falls commits the swap, which completes without
+                                                     acknowledge. One sampled at the third edge, at which the armed
+                                                     swap is dropped, commits nothing, although ``armed`` was high
+                                                     while it was on the pins (each edge one later within the first
+                                                     flop's setup time, as in the specification's Pages and swaps,
+                                                     step 1)
 tap write whose taking edge meets the start of a     written whole at its own address or not at all
 ring reset                                           (specification, Resets alone)
 tap write taken one edge before a ring reset starts  written into the SRAM at the first edge of the reset
@@ -469,14 +477,16 @@ pages from 0 to 7) like this:
 Firmware for revision 1.1 does step 5 with STATUS, which gives the same
 answer for pages 0 to 3. A reset in the middle of the sequence shows in
 STATUS (``recovering``, bit 15, and ``refused`` for a swap taken during
-recovery), and firmware then starts again from step 1 on that slice. After
-a core reset no page is active and PAGES reads ``active_page`` = 0 with
-``active_valid`` low, which step 5 does not take for page 0. A ring reset
-before the strobe cancels the swap, and the answer to the own query shows
-page ``a`` still active. A core reset can also leave the tap of the last tap
-write before it at the place of the tap write before that (specification,
-Resets alone), so firmware reloads the page of the last tap write after a
-core reset.
+recovery), and firmware then starts again from step 1 on that slice, unless
+the answer to the own query shows page ``n`` active and valid: a ring reset
+before the strobe cancels the swap unless the strobe still commits it
+(Outcomes where requests meet), and a slice on which it was committed has
+swapped with the others. After a core reset no page is active and PAGES
+reads ``active_page`` = 0 with ``active_valid`` low, which step 5 does not
+take for page 0. A core reset can also leave the tap of the last tap write
+before it at the place of the tap write before that (specification, Resets
+alone), so firmware reloads the page of the last tap write after a core
+reset.
 
 Outcomes where requests meet
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -424,15 +424,17 @@ side (``ring_clk``) and the core (``clk``):
 A strobe that finds the core not armed changes nothing.
 
 A swap packet with the query flag raises ``request`` the same way, but the
-core only answers it with its current state and changes nothing.
+core only answers it with its current state and changes nothing. It loads
+that answer at the edge at which it would arm a swap and raises
+``acknowledge`` one edge later, as in step 4.
 
 Rules at the edges of the handshake:
 
-- A request that falls while the core is armed and before a strobe (ring
-  reset) cancels the swap. A request that falls after the strobe has
-  committed the swap cancels nothing. The core then completes the swap
-  without loading its answer or raising ``acknowledge``, so its sticky bits
-  go out with the next answer.
+- A request that falls while the core is armed (ring reset) cancels the
+  swap unless a strobe commits it first (interface, Outcomes where requests
+  meet). A request that falls after a strobe has committed the swap cancels
+  nothing. The core then completes the swap without loading its answer or
+  raising ``acknowledge``, so its sticky bits go out with the next answer.
 - The core takes a new request only once it is idle and has seen ``request``
   low since its last answer or its reset. A query that the ring side sends
   after a ring reset while a committed swap is running is therefore answered
@@ -605,10 +607,11 @@ Ring reset alone (``ring_rst_n``):
   The ring registers return to their reset values: all delay valid bits
   clear, the sticky bits clear, ``request`` low. The ring takes and forwards
   nothing while in reset. The core keeps its active page and delay. An armed
-  swap whose request falls before the strobe is cancelled, and a committed
-  one completes. On leaving reset the ring side ignores its input until it
-  has seen ``ring_in_valid`` low, locks all four pages (eight in revision 2.0), and sends a query by
-  itself. The answer unlocks the free pages.
+  swap is cancelled unless a strobe commits it first (Pages and swaps), and
+  a committed one completes. On leaving reset the ring side ignores its
+  input until it has seen ``ring_in_valid`` low, locks all four pages (eight
+  in revision 2.0), and sends a query by itself. The answer unlocks the
+  free pages.
 
   The tap write's page, band and field and the staged tap have no reset,
   and only the write enable takes the ring reset. So a ring reset at the
