@@ -288,6 +288,20 @@ check_tests: $(LOW_POWER_REVISION)/design.json
 	if [ $$status -ne 1 ] || ! grep -q "^FAIL  flop_fanout: worst 34 loads (wide)" $(REPORTS)/check_fanout_bad.rpt; then \
 		cat $(REPORTS)/check_fanout_bad.rpt; echo "fanout check did not fail on a bad input"; exit 1; fi
 	@echo "fanout check fails on the bad input as it should"
+	@mkdir -p $(BUILD)/fold_copies
+	@python3 scripts/remove_ports.py --fold-copies tests/cases/fold_copies/chain.v scan_out $(BUILD)/fold_copies/chain.v \
+		> $(REPORTS)/fold_copies.rpt 2>&1 || { cat $(REPORTS)/fold_copies.rpt; echo "folding failed on a copy of a copy"; exit 1; }
+	@grep -q "3 copies of 2 registers folded" $(REPORTS)/fold_copies.rpt && ! grep -v "^//" $(BUILD)/fold_copies/chain.v | grep -q "_clone" && \
+		[ $$(grep -c -F '(\u_reg[0]$$_DFF_P__q ' $(BUILD)/fold_copies/chain.v) -eq 4 ] && \
+		grep -q "\.B(plain_q)" $(BUILD)/fold_copies/chain.v || \
+		{ cat $(REPORTS)/fold_copies.rpt $(BUILD)/fold_copies/chain.v; echo "folding left a load on a copy"; exit 1; }
+	@echo "folding hands the loads of a copy of a copy to the register"
+	@if python3 scripts/remove_ports.py tests/cases/fold_copies/undeclared.v scan_out $(BUILD)/fold_copies/undeclared.v \
+		> $(REPORTS)/fold_copies_bad.rpt 2>&1 || [ -e $(BUILD)/fold_copies/undeclared.v ]; then \
+		echo "netlist copy did not fail on an undeclared net"; exit 1; fi; \
+	grep -q "1 connections name an undeclared net" $(REPORTS)/fold_copies_bad.rpt || \
+		{ cat $(REPORTS)/fold_copies_bad.rpt; echo "netlist copy missed the undeclared net"; exit 1; }
+	@echo "netlist copy fails on an undeclared net as it should"
 	@mkdir -p $(GATE_SIM)/bad
 	@python3 scripts/cell_models.py --netlist tests/cases/gate_netlist_bad.v --models $(NETLIST_CELL_MODELS) $(SIM_MODELS) \
 		--output $(GATE_SIM)/bad/lvt_cells.v > /dev/null
@@ -487,8 +501,10 @@ latency_netlist: $(BUILD)/views/$(TOP).v $(GATE_SIM)/lvt_cells.v
 		| tee -a $(REPORTS)/latency_netlist.rpt; exit $$status
 
 # Equivalence of the routed netlist with the RTL, in two jobs. The checker pairs registers one to one,
-# so the register copies of clone.tcl are folded onto their sources for the job against the RTL. The
-# second job proves the folded netlist equal to the routed one, with each copy powering up like its source.
+# so the register copies of clone.tcl are folded onto their sources for the job against the RTL, a copy
+# of a copy onto the register that was copied first, and every net that the folded netlist connects
+# must be declared. The second job proves the folded netlist equal to the routed one, with each copy
+# powering up like its source.
 # Where LATER_COPIES names registers, their copies are folded in a third job of their own, after the
 # second one has folded all others: with all folded at once, the checker could not relate the registers
 # of the compact layout and gave no answer (run record Compact layout, release 1.4).

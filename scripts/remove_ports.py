@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Copy a flat Verilog netlist with some output ports turned into plain wires, and register copies folded if asked."""
+"""Copy a flat Verilog netlist with some output ports turned into plain wires, and register copies folded if
+asked. The copy is written only if every net that it connects is declared."""
 import re
 import sys
 
@@ -19,6 +20,7 @@ def fold_copies(text, source, keep=None):
     renamed = {}
     spans = []
     registers = set()
+    copies = set()
     for name, (pins, span) in instances.items():
         original = re.match(r"(.*)_clone\d+$", name)
         if not original or not ({"Q", "QN"} & pins.keys()) or (keep and re.search(keep, name)):
@@ -35,6 +37,18 @@ def fold_copies(text, source, keep=None):
             renamed[pins[pin]] = register_pins[pin]
         spans.append(span)
         registers.add(register)
+        copies.add(name)
+
+    # A copy may itself have been copied in a later round (<register>_clone<N>_clone<M>), so each
+    # folded net goes to the end of its chain: to the register that is kept
+    for net in renamed:
+        target, seen = renamed[net], {net}
+        while target in renamed:
+            if target in seen:
+                sys.exit(f"{source}: the copies of {net} fold onto each other")
+            seen.add(target)
+            target = renamed[target]
+        renamed[net] = target
 
     for start, end in sorted(spans, reverse=True):
         text = text[:start] + text[end:]
@@ -49,8 +63,32 @@ def fold_copies(text, source, keep=None):
         return net + " " if net.startswith("\\") else net
 
     text = NAME.sub(rename, text)
-    print(f"{source}: {len(spans)} copies of {len(registers)} registers folded")
+    print(f"{source}: {len(spans)} copies of {len(registers - copies)} registers folded")
     return text
+
+
+DECLARATION = re.compile(r"^[ \t]*(?:wire|input|output|inout)[ \t]+(?:\[[^\]]+\][ \t]*)?(\\\S+|\w+)\s*;", re.M)
+ASSIGN = re.compile(r"^[ \t]*assign[ \t]+(\\\S+\s|[^=\s]+)\s*=\s*(\\\S+\s|[^;\s]+)\s*;", re.M)
+
+
+def check_declared(text, source):
+    """Every net that a pin or an assignment names must be declared, since the equivalence checker cannot
+    read an undeclared name that holds a dot."""
+    declared = set(DECLARATION.findall(text))
+    used = []
+    for match in INSTANCE.finditer(text):
+        used += [net.strip() for _, net in PIN.findall(match.group(3))]
+    for match in ASSIGN.finditer(text):
+        used += [match.group(1).strip(), match.group(2).strip()]
+    undeclared = []
+    for net in used:
+        if not net or re.match(r"\d", net):
+            continue
+        name = net if net.startswith("\\") else re.sub(r"\[\d+\]$", "", net)
+        if name not in declared:
+            undeclared.append(net)
+    if undeclared:
+        sys.exit(f"{source}: {len(undeclared)} connections name an undeclared net, the first {undeclared[0]}")
 
 
 def main():
@@ -84,6 +122,7 @@ def main():
         header = re.search(r"\bmodule\s+\w+\s*\((.*?)\);", text, re.S)
     if fold:
         text = fold_copies(text, source, keep)
+    check_declared(text, target)
     with open(target, "w") as handle:
         handle.write(text)
 
