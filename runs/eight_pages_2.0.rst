@@ -199,8 +199,8 @@ Open
 - The per-unit paths are on estimated parasitics. The SRAM views are
   typical-only, so the SRAM paths, the power and the drop are estimates.
 
-Release run
------------
+Release runs
+------------
 
 ``make signoff`` in a clean clone of commit ``f80b77b`` with ``build/``
 empty, on 8 threads (run ``release_2.0_attempt``), built all eight layouts
@@ -213,17 +213,66 @@ in 16 minutes and took 166 minutes in all. Every ``finish.def`` of 1.0 to
   release figures: doc/release_figures.rst equals the sign-off runs
 
 The project checks of 1.0 to 1.5 passed (0 of 9, 12, 13, 13, 13, 12 and 15
-failed), but one of 2.0's failed, so the run ended with "a release failed"::
+failed), but 2.0's ``equivalence_final`` failed, so the run ended with "a
+release failed": its first job could not read the folded netlist, since
+line 136504 connects ``\u_fft_forward.index_3[1]$_DFF_P__clone1_q``, a net
+that the folded netlist does not declare. The cloning at 30 loads copies
+``u_fft_forward.index_3[1]`` three times, and a later round copies the
+first copy again (``..._clone1_clone1``), which no earlier layout has. At
+that commit the folding moved the loads of the copy of a copy onto the
+first copy's net, whose declaration it removed with the first copy, so
+eight loads were left on an undeclared net. The other fifteen checks of
+2.0 passed.
 
-  FAIL  equivalence_final (20 s)
-        rtl: the candidate's text is not read: line 136504: u_fft_forward.index_3[1]$_DFF_P__clone1_q:
-        an implicit name with a dot: Yosys reads it as a name of the module
+The folding now follows each chain of copies to the register that is
+kept, and it writes no netlist in which a pin or an assignment names an
+undeclared net (``make check_tests`` folds a test netlist with a copy of a
+copy and sees one with an undeclared net refused). On the same 2.0 layout,
+``equivalence_final`` passes with 82,693 points proven in 3 jobs, 0 failed,
+0 undecided (369 copies of 290 registers folded; 361 of them proved in the
+second job and the eight ``twiddle_`` copies in the third). The folded
+netlists of 1.0 to 1.5 are the same files as before.
 
-The cloning at 30 loads made a copy of ``u_fft_forward.index_3[1]`` that no
-earlier layout had. The routed netlist writes its net escaped
-(``\u_fft_forward.index_3[1]$_DFF_P__clone1_q``), but the folded netlist
-that the check writes for the equivalence jobs loses the escape of that
-name, so the checker cannot read it. ``eight_pages_c``, before the change,
-passed this check with 82,317 points. The other fifteen checks of 2.0
-passed. Release 2.0 is therefore not tagged, and ``--release`` was left to
-the next run, after the folding keeps the escape of such names.
+``make signoff`` in a clean clone of commit ``5128fef``, which holds that
+change, with ``build/`` empty, on 8 threads (run ``release_2.0_b``), built
+all eight layouts in 8 minutes, each ``finish.def`` the same file as in
+``release_2.0_attempt``, and took 98 minutes in all. It ended::
+
+  2.0: figures: ... power_mw=62.903 period_ns=0.889 setup_slack_ns=0.027827 hold_slack_ns=0.012748 ...
+  2.0: SIGNOFF PASS subband_convolver_eight_pages: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  release figures: doc/release_figures.rst equals the sign-off runs
+  2.0: 0 of 16 project checks failed
+  revision 2.0: sign-off exit 0, project checks exit 0
+  make signoff: 98 min, every release signed off
+
+The other seven sign-offs passed as before (29 or 30 each), and the
+project checks of 1.0 to 1.5 passed (0 of 9, 12, 13, 13, 13, 12 and 15
+failed). 2.0's project checks in that run:
+
+=========================== ======= ===============================================
+project check of 2.0        seconds result
+=========================== ======= ===============================================
+``check_utilization``       3       PASS, 65.97% at the start (65.9 +- 0.5),
+                                    71.07% at the end (below 75)
+``check_floorplan_final``   10      PASS, pin order of every edge equal to 1.0's
+``check_clock_tree``        46      PASS, 11.4 ps (clk) at most from the mean at SS
+``check_fanout``            2       PASS, worst 30 loads, 0 flops over 32
+``scan_shift``              4       PASS, all nine chains shifted end to end
+``reset_x_check``           2       PASS, 0 unknown or wrong outputs after reset
+``latency_netlist``         3       PASS on the routed netlist
+``handoff_figures``         40      PASS, the integration notes' 2.0 figures
+                                    equal the build's
+``equivalence_final``       31      PASS, 82,693 points proven in 3 jobs, 0
+                                    failed, 0 undecided
+``vt_share_final``          2       PASS, 0.0% SLVT
+``pins_match``              2       PASS, outline, pins and M7 straps equal to 1.4's
+``scan_input_hold``         1       PASS, 24.5 ps at FF, nine scan inputs
+``reset_sweep``             35      PASS, 70,400 cases on revision 2.0
+``setup_margin``            1       PASS, +27.8 ps at SS beyond 27 ps
+``sram_gates``              10      PASS, ten gates in each of twelve bench runs
+``compatibility``           2       PASS, all nine runs of 1.1's locked testbench
+                                    fail, each only for listed reasons
+=========================== ======= ===============================================
+
+Release 2.0 is not tagged, and ``signoff run
+signoff/subband_convolver_eight_pages.toml --release`` has not run on it.

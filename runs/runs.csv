@@ -32,4 +32,5 @@ eight_pages_a,8e6f628,sign-off,26.5,0,14.2,0,0,7610,revision 2.0 (eight tap page
 eight_pages_b,fec635a,sign-off,26.5,0,14.2,0,0,7610,whole sign-off with 2.0's testbench: 27 passed; failed sdc (the 10% derate of typical-only SRAM views did not cover fakeregfile_128x64) and record; 62.4 mW streaming
 eight_pages_c,73fae28,sign-off,27.1,0,15.3,0,0,7611,derate on both register files: SIGNOFF PASS 28 with --record; 62.3 mW streaming; IR drop 1.21% VSS and 0.78% VDD; scan input hold 20.0 ps; 2 of 16 project checks failed (check_fanout: u_fir.operand_q[0][0] 34 loads after repair; handoff_figures not yet committed)
 eight_pages_d,c2fe23f,sign-off,27.8,0,12.7,0,0,,cloning above 30 loads (369 copies): flop fanout 30; slack electrical clocks PASS; 62.9 mW streaming and 37.7 mW on the whole workload; IR drop 1.19% VSS and 0.78% VDD streaming; the release layout
-release_2.0_attempt,f80b77b,release,27.8,0,12.7,0,0,7697,make signoff from a clean clone: all eight sign-offs PASS (2.0: 29 passed; 62.9 mW streaming); 1.0 to 1.5 project checks 0 failed and every finish.def equal to its record; 2.0 finish.def 5ee1a3d75df2497e; 2.0 equivalence_final failed (folded netlist loses the escape of the net of a new register copy u_fft_forward.index_3[1]); 166 min; not released
+release_2.0_attempt,f80b77b,release,27.8,0,12.7,0,0,7697,make signoff from a clean clone: all eight sign-offs PASS (2.0: 29 passed; 62.9 mW streaming); 1.0 to 1.5 project checks 0 failed and every finish.def equal to its record; 2.0 finish.def 5ee1a3d75df2497e; 2.0 equivalence_final failed (the folding left eight loads on the undeclared net of u_fft_forward.index_3[1]'s first copy: it folded the copy of that copy onto it); 166 min; not released
+release_2.0_b,5128fef,release,27.8,0,12.7,0,0,7697,make signoff from a clean clone after the folding follows chains of copies: all eight sign-offs PASS (2.0: 29 passed; 62.9 mW streaming); 0 project checks failed in every revision (2.0: 0 of 16; equivalence_final 82693 points proven in 3 jobs; scan input hold 24.5 ps); every finish.def equal to release_2.0_attempt's; 98 min; every release signed off; 2.0 not tagged and not run with --release
